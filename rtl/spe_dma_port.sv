@@ -1,0 +1,121 @@
+// North DMA port
+module spe_dma_port (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        hold,
+
+  input  wire [63:0] dma_tdata,
+  input  wire        dma_tuser,
+  input  wire        dma_tlast,
+  input  wire        dma_tvalid,
+  output reg         dma_tready,
+
+  output wire        word_valid,
+  output wire [63:0] word_data,
+  output wire        word_last,
+  output wire        word_param,
+  input  wire        weight_ready,
+  input  wire        param_ready
+);
+
+  // Capture the pins
+  reg [63:0] pin_data;
+  reg        pin_user;
+  reg        pin_last;
+  reg        pin_valid;
+  reg        pin_ready;
+
+  always @(posedge clk) begin
+    pin_data  <= dma_tdata;
+    pin_user  <= dma_tuser;
+    pin_last  <= dma_tlast;
+    pin_valid <= dma_tvalid;
+  end
+
+  // Remember whether tready was high at the capturing edge
+  always @(posedge clk) begin
+    if (reset)
+      pin_ready <= 1'b0;
+    else
+      pin_ready <= dma_tready;
+  end
+
+  wire pin_beat = pin_valid & pin_ready;
+
+  // Skid entries, entry 0 is the oldest
+  reg [65:0] entry0;
+  reg [65:0] entry1;
+  reg [1:0]  count;
+
+  wire [65:0] pin_word = {pin_last, pin_user, pin_data};
+  wire [65:0] head     = (count != 2'd0) ? entry0 : pin_word;
+
+  assign word_valid = (count != 2'd0) | pin_beat;
+  assign word_data  = head[63:0];
+  assign word_last  = head[65];
+
+  // Apply the tag of the first word to the whole packet
+  reg in_packet;
+  reg packet_param;
+
+  assign word_param = in_packet ? packet_param : head[64];
+
+  wire pop = word_valid & (word_param ? param_ready : weight_ready);
+
+  always @(posedge clk) begin
+    if (reset) begin
+      in_packet    <= 1'b0;
+      packet_param <= 1'b0;
+    end else if (pop) begin
+      in_packet    <= ~word_last;
+      packet_param <= word_param;
+    end
+  end
+
+  // Move the skid entries
+  wire [1:0] count_next = count + {1'b0, pin_beat} - {1'b0, pop};
+
+  always @(posedge clk) begin
+    if (reset)
+      count <= 2'd0;
+    else
+      count <= count_next;
+  end
+
+  always @(posedge clk) begin
+    case (count)
+      2'd0: begin
+        if (pin_beat && !pop)
+          entry0 <= pin_word;
+      end
+      2'd1: begin
+        if (pop && pin_beat)
+          entry0 <= pin_word;
+        if (!pop && pin_beat)
+          entry1 <= pin_word;
+      end
+      default: begin
+        if (pop)
+          entry0 <= entry1;
+        if (pop && pin_beat)
+          entry1 <= pin_word;
+      end
+    endcase
+  end
+
+  // Raise tready only when the skid can take the beat now at the pins and the
+  // one that can still arrive before the registered tready falls.
+  always @(posedge clk) begin
+    if (reset || hold)
+      dma_tready <= 1'b0;
+    else
+      dma_tready <= (count_next == 2'd0) || (count_next == 2'd1 && !dma_tready);
+  end
+
+  // Check the skid never overflows
+  always @(posedge clk) begin
+    if (!reset)
+      assert (!(count == 2'd2 && pin_beat && !pop)) else $error("dma skid overflow");
+  end
+
+endmodule
