@@ -75,38 +75,39 @@ module spe_acc_bank #(
   // Accumulator rows
   wire [96*ROWS-1:0] row_value;
 
-  // Read both ports; the drain shares the port 0 mux because the file is idle while it drains
-  reg [ROWS-1:0] read0_select;
-  reg [95:0]     read1_data;
+  // Read both ports; the drain shares the port 1 mux, whose add is the shorter one, because the file is
+  // idle while it drains
+  reg [ROWS-1:0] read1_select;
+  reg [95:0]     read0_data;
 
   always @(*) begin : read_rows
     integer r;
 
-    read0_select = port0_select | drain_select;
+    read1_select = port1_select | drain_select;
+    read0_data = 96'd0;
     read_data = 96'd0;
-    read1_data = 96'd0;
     for (r = 0; r < ROWS; r = r + 1) begin
-      read_data = read_data | ({96{read0_select[r]}} & row_value[96*r +: 96]);
-      read1_data = read1_data | ({96{port1_select[r]}} & row_value[96*r +: 96]);
+      read0_data = read0_data | ({96{port0_select[r]}} & row_value[96*r +: 96]);
+      read_data = read_data | ({96{read1_select[r]}} & row_value[96*r +: 96]);
     end
   end
 
   // Add products, merged into one three-input add when both ports hit one row
   reg [95:0] sum0;
   reg [95:0] sum1;
-  reg [23:0] product0;
-  reg [23:0] product1;
-  reg [23:0] product1_merged;
 
   always @(*) begin : add_products
     integer p;
+    reg [23:0] product0;
+    reg [23:0] product1;
+    reg [23:0] partner;
 
     for (p = 0; p < 4; p = p + 1) begin
       product0 = {{8{port0_products[16*p+15]}}, port0_products[16*p +: 16]};
       product1 = {{8{port1_products[16*p+15]}}, port1_products[16*p +: 16]};
-      product1_merged = merge ? product1 : 24'd0;
-      sum0[24*p +: 24] = read_data[24*p +: 24] + product0 + product1_merged;
-      sum1[24*p +: 24] = read1_data[24*p +: 24] + product1;
+      partner = merge ? product1 : 24'd0;
+      sum0[24*p +: 24] = read0_data[24*p +: 24] + product0 + partner;
+      sum1[24*p +: 24] = read_data[24*p +: 24] + product1;
     end
   end
 
@@ -151,10 +152,11 @@ module spe_acc_bank #(
       assert (!((drain_en | drain_clear) && busy)) else $error("drain while a bank port is active");
       assert ((port0_select & (port0_select - 1'b1)) == {ROWS{1'b0}}) else $error("port 0 selects two rows");
       assert ((port1_select & (port1_select - 1'b1)) == {ROWS{1'b0}}) else $error("port 1 selects two rows");
-      assert (merge == ((|(port0_select & port1_select)) && (|port0_select))) else $error("merge flag does not match the port rows");
+      assert ((port0_select & port1_select) == {ROWS{1'b0}}) else $error("both ports select one row");
+      assert (!merge || (|port0_select) || (port1_select == {ROWS{1'b0}})) else $error("merged port 1 still selects a row");
       assert (!(|port0_select) || port0_waited || (port0_age <= 4'd8))
         else $error("weight read to update took more than 8 cycles without a wait");
-      assert (!(|port1_select) || port1_waited || (port1_age <= 4'd8))
+      assert (!((|port1_select) || merge) || port1_waited || (port1_age <= 4'd8))
         else $error("weight read to update took more than 8 cycles without a wait");
     end
   end

@@ -49,6 +49,7 @@ module spe_accumulate #(
   end
 
   // Fetch, unpack and activation window
+  wire         write_offer;
   wire [3:0]   lane_write;
   wire [31:0]  lane_write_weight;
   wire [7:0]   lane_write_bank;
@@ -57,9 +58,8 @@ module spe_accumulate #(
   wire [3:0]   write_stamp;
   wire         write_late;
   wire [15:0]  lane_fifo_count;
-  wire [3:0]   lane_request;
-  wire [7:0]   lane_request_bank;
-  wire [7:0]   lane_head_slot;
+  wire [15:0]  lane_request;
+  wire [15:0]  lane_slot_in_use;
   wire [3:0]   grant;
   wire [3:0]   grant_port;
   wire [127:0] window;
@@ -82,6 +82,7 @@ module spe_accumulate #(
     .abuf_rd_en        (abuf_rd_en),
     .abuf_rd_addr      (abuf_rd_addr),
     .abuf_rd_data      (abuf_rd_data),
+    .write_offer       (write_offer),
     .lane_write        (lane_write),
     .lane_write_weight (lane_write_weight),
     .lane_write_bank   (lane_write_bank),
@@ -90,8 +91,7 @@ module spe_accumulate #(
     .write_stamp       (write_stamp),
     .write_late        (write_late),
     .lane_fifo_count   (lane_fifo_count),
-    .lane_pop          (grant),
-    .lane_head_slot    (lane_head_slot),
+    .lane_slot_in_use  (lane_slot_in_use),
     .window            (window),
     .slice_done        (slice_done),
     .slice_columns     (slice_columns),
@@ -114,6 +114,7 @@ module spe_accumulate #(
       spe_lane u_lane (
         .clk                 (clk),
         .reset               (reset),
+        .write_offer         (write_offer),
         .write               (lane_write[g]),
         .write_weight        (lane_write_weight[8*g +: 8]),
         .write_bank          (lane_write_bank[2*g +: 2]),
@@ -122,9 +123,8 @@ module spe_accumulate #(
         .write_stamp         (write_stamp),
         .write_late          (write_late),
         .fifo_count          (lane_fifo_count[4*g +: 4]),
-        .request             (lane_request[g]),
-        .request_bank        (lane_request_bank[2*g +: 2]),
-        .head_slot           (lane_head_slot[2*g +: 2]),
+        .request             (lane_request[4*g +: 4]),
+        .slot_in_use         (lane_slot_in_use[4*g +: 4]),
         .grant               (grant[g]),
         .grant_port          (grant_port[g]),
         .window              (window),
@@ -142,10 +142,9 @@ module spe_accumulate #(
   spe_bank_arbiter u_arbiter (
     .clk          (clk),
     .reset        (reset),
-    .request      (lane_request),
-    .request_bank (lane_request_bank),
-    .grant        (grant),
-    .grant_port   (grant_port)
+    .request    (lane_request),
+    .grant      (grant),
+    .grant_port (grant_port)
   );
 
   // Crossbar to the bank ports

@@ -15,9 +15,7 @@ module spe_crossbar #(
   output reg  [3:0]                     bank_merge
 );
 
-  localparam        ROWS = CHANNELS_PER_BANK;
-  localparam [31:0] ROW_COUNT = CHANNELS_PER_BANK;
-  localparam [3:0]  ROW_LIMIT = ROW_COUNT[3:0];
+  localparam ROWS = CHANNELS_PER_BANK;
 
   reg [3:0] port_row   [0:7];
   reg       port_valid [0:7];
@@ -45,20 +43,20 @@ module spe_crossbar #(
     end
   end
 
-  // Decode the row once for the bank's mux, adder select and clock gates
+  // Decode the row once for the bank's muxes, adders and clock gates; port 1 stays idle when it is merged
+  // into port 0
   always @(*) begin : decode_rows
     integer port;
     integer r;
     integer bank;
 
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      bank_merge[bank] = port_valid[2*bank] && port_valid[2*bank+1] && (port_row[2*bank] == port_row[2*bank+1]);
+    end
     for (port = 0; port < 8; port = port + 1) begin
       for (r = 0; r < ROWS; r = r + 1) begin
-        port_select[ROWS*port + r] = port_valid[port] && (port_row[port] == r[3:0]);
+        port_select[ROWS*port + r] = port_valid[port] && (port_row[port] == r[3:0]) && !(port[0] && bank_merge[port/2]);
       end
-    end
-    for (bank = 0; bank < 4; bank = bank + 1) begin
-      bank_merge[bank] = port_valid[2*bank] && port_valid[2*bank+1] && (port_row[2*bank] == port_row[2*bank+1])
-                         && (port_row[2*bank] < ROW_LIMIT);
     end
   end
 

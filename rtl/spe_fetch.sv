@@ -19,6 +19,7 @@ module spe_fetch #(
   output reg  [7:0]   abuf_rd_addr,
   input  wire [31:0]  abuf_rd_data,
 
+  output wire         write_offer,
   output reg  [3:0]   lane_write,
   output reg  [31:0]  lane_write_weight,
   output reg  [7:0]   lane_write_bank,
@@ -27,8 +28,7 @@ module spe_fetch #(
   output wire [3:0]   write_stamp,
   output wire         write_late,
   input  wire [15:0]  lane_fifo_count,
-  input  wire [3:0]   lane_pop,
-  input  wire [7:0]   lane_head_slot,
+  input  wire [15:0]  lane_slot_in_use,
   output wire [127:0] window,
 
   output reg          slice_done,
@@ -117,7 +117,6 @@ module spe_fetch #(
   // Window state
   reg [31:0] slot_data    [0:3];
   reg [3:0]  slot_loaded;
-  reg [5:0]  slot_count   [0:3];
   reg [8:0]  slot_column  [0:3];
   reg [8:0]  column;
   reg [8:0]  prefetch_column;
@@ -145,7 +144,6 @@ module spe_fetch #(
   reg [3:0] live;
   reg [3:0] in_width;
   reg       closes;
-  reg [2:0] write_total;
 
   always @(*) begin : split_pairs
     integer lane;
@@ -155,7 +153,6 @@ module spe_fetch #(
       in_column[lane] = in_column[lane-1] && !candidate[16*(lane-1) + 14];
     end
     closes = 1'b0;
-    write_total = 3'd0;
     for (lane = 0; lane < 4; lane = lane + 1) begin
       live[lane] = in_column[lane] && (candidate[16*lane +: 8] != 8'd0);
       in_width[lane] = {1'b0, candidate[16*lane + 8 +: 6]} < group_width;
@@ -164,10 +161,10 @@ module spe_fetch #(
       lane_write_weight[8*lane +: 8] = candidate[16*lane +: 8];
       lane_write_bank[2*lane +: 2] = candidate[16*lane + 8 +: 2];
       lane_write_row[4*lane +: 4] = candidate[16*lane + 10 +: 4];
-      write_total = write_total + {2'd0, lane_write[lane]};
     end
   end
 
+  assign write_offer = candidate_valid;
   assign write_slot = column_slot;
   assign write_stamp = cycle_count - 4'd2;
   assign write_late = from_buffer;
@@ -227,11 +224,17 @@ module spe_fetch #(
       slice_done <= unpack && last_word;
       if (unpack && last_word)
         slice_columns <= next_column;
-      error_channel <= unpack && (|(live & ~in_width));
+      error_channel <= unpack && column_in_layer && (|(live & ~in_width));
       error_column <= unpack && last_word && !closes;
       error_overrun <= unpack && !column_in_layer;
     end
   end
+
+  // Flag the slots that lane FIFO entries still refer to
+  wire [3:0] slot_referenced;
+
+  assign slot_referenced = lane_slot_in_use[3:0] | lane_slot_in_use[7:4] | lane_slot_in_use[11:8]
+                           | lane_slot_in_use[15:12];
 
   // Prefetch the activation of a column once its slot has no users left
   reg        activation_stage1;
@@ -244,7 +247,7 @@ module spe_fetch #(
   assign prefetch_slot = prefetch_column[1:0];
   assign issue_activation = (prefetch_column < channels)
                             && ({1'b0, prefetch_column} < ({1'b0, column} + 10'd4))
-                            && (slot_count[prefetch_slot] == 6'd0)
+                            && !slot_referenced[prefetch_slot]
                             && !pass_start;
 
   always @(posedge clk) begin
@@ -269,23 +272,6 @@ module spe_fetch #(
     activation_arrival_slot <= activation_stage1_slot;
   end
 
-  // Count entries added and popped for each slot
-  reg [2:0] slot_pops   [0:3];
-  reg [2:0] slot_writes [0:3];
-
-  always @(*) begin : count_slot_entries
-    integer slot;
-    integer lane;
-
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      slot_pops[slot] = 3'd0;
-      for (lane = 0; lane < 4; lane = lane + 1) begin
-        slot_pops[slot] = slot_pops[slot] + {2'd0, lane_pop[lane] && (lane_head_slot[2*lane +: 2] == slot[1:0])};
-      end
-      slot_writes[slot] = (column_slot == slot[1:0]) ? write_total : 3'd0;
-    end
-  end
-
   // Update the slots
   always @(posedge clk) begin : update_slots
     integer slot;
@@ -293,9 +279,7 @@ module spe_fetch #(
     for (slot = 0; slot < 4; slot = slot + 1) begin
       if (reset) begin
         slot_loaded[slot] <= 1'b0;
-        slot_count[slot] <= 6'd0;
       end else begin
-        slot_count[slot] <= slot_count[slot] + {3'd0, slot_writes[slot]} - {3'd0, slot_pops[slot]};
         if (restart_window)
           slot_loaded[slot] <= 1'b0;
         else if (activation_arrival && (activation_arrival_slot == slot[1:0]))
@@ -310,9 +294,8 @@ module spe_fetch #(
         slot_column[slot] <= prefetch_column;
 
       if (!reset) begin
-        assert (!(activation_arrival && (activation_arrival_slot == slot[1:0])) || (slot_count[slot] == 6'd0))
-          else $error("window slot written while entries still refer to it");
-        assert ({3'd0, slot_pops[slot]} <= slot_count[slot]) else $error("window slot count underflow");
+        assert (!(activation_arrival && (activation_arrival_slot == slot[1:0])) || !slot_referenced[slot])
+          else $error("window slot written while FIFO entries still refer to it");
       end
     end
   end
@@ -335,8 +318,7 @@ module spe_fetch #(
         assert ((pass_width != 7'd0) && (pass_width <= WIDTH_LIMIT)) else $error("pass width out of range");
       end
       if (restart_window) begin
-        assert ((slot_count[0] | slot_count[1] | slot_count[2] | slot_count[3]) == 6'd0)
-          else $error("window restarted while lanes still hold entries");
+        assert (slot_referenced == 4'd0) else $error("window restarted while lanes still hold entries");
         assert (!(abuf_rd_en | activation_stage1 | activation_arrival))
           else $error("window restarted with an activation read in flight");
       end

@@ -268,7 +268,7 @@ module accumulate_tb #(
           if (in_column) begin
             weight = $signed(word[16*k +: 8]);
             channel = word[16*k + 8 +: 6];
-            if (weight != 0 && channel >= group_width)
+            if (weight != 0 && channel >= group_width && column < group_channels)
               bad_channel = 1'b1;
             if (weight != 0 && channel < group_width && column < group_channels) begin
               for (p = 0; p < 4; p = p + 1) begin
