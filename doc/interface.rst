@@ -237,8 +237,10 @@ forwards the data beat unchanged, and a read replaces the data beat with the reg
 A frame is decoded only when its header follows a cycle in which the node saw ring_in_valid low. A run of more
 than two valid beats is forwarded unchanged after its second beat, and sets ERRORS.ring_frame. While the ring
 domain is in reset, ring_out_valid is 0 and incoming beats are dropped. After ring_rst_n rises, the node ignores
-ring_in_valid until it has seen it low, so only whole frames are taken. A frame whose header arrives at the
-fourth rising edge of ring_clk after ring_rst_n rises, or later, is served. An earlier frame is dropped whole.
+ring_in_valid until it has seen it low, so only whole frames are taken. Counting the first rising edge of
+ring_clk after ring_rst_n rises as edge 1, a frame whose header arrives at edge 4 or later is served, and one
+whose header arrives at edge 2 or earlier is dropped whole. A header at edge 3 is served when the release met
+setup at edge 1, and is otherwise dropped whole.
 
 Registers
 ~~~~~~~~~
@@ -255,6 +257,12 @@ Address  Name          Type  Reset       Description
 0x06     ERRORS        RO    0           Sticky error bits, below
 0x07     PASSES        RO    0           Passes drained since the core's reset, modulo 2^16
 =======  ============  ====  ==========  ==========================================================
+
+A write of CONTROL with both bits set also sets ERRORS.start_overrun if a start was already pending.
+STATUS.start_pending stays 1 for three ring_clk cycles after the core has taken the start, so that a read
+that sees it fall also sees STATUS.busy of the new layer. After a clear, ERRORS bits 0 to 6 read 0 until the
+clear has reached the core and come back. The status bits cross one by one, so a single read can mix bits
+from adjacent clk cycles (busy falling and done rising, for example).
 
 Unused bits read 0 and writes to them are ignored. Other addresses read 0 and ignore writes. The ring domain
 holds IN_CHANNELS, OUT_CHANNELS, PIXEL_GROUPS and the start request, so ring_rst_n resets them and rst_n does
@@ -283,6 +291,20 @@ Bit   ERRORS field      Set when
 7     start_overrun     Start was written while a start was pending.
 8     ring_frame        A run of ring beats was longer than two.
 ====  ================  ===============================================================
+
+The data outcome of each error is as follows.
+
+* A slice that ends inside a column leaves that column open, and it continues into the next slice. The column
+  count moves only on pairs with ``last = 1``.
+* Every pair of a column at ``N`` or later is dropped and sets column_count, but not channel.
+* In a tile longer than 512 words the slice is taken to end at word 512 for the column_split check, and the
+  dropped words count toward nothing.
+* shift is set by every parameter word taken with an illegal ``S``, including words past ``K``. Words of a
+  parameter block past 256 are dropped.
+* Results that depend on data that never arrived (channels past a short parameter block, or a nonzero pair on
+  a missing channel of a short pixel group) are undefined. Their out_tuser and out_tlast are still exact.
+* A tile or pixel group with too few columns or words makes the layer wait for the data that is missing. This
+  is not an error that the block can see.
 
 Bits 0 to 6 are kept in the core and cleared by rst_n. Bits 7 and 8 are kept in the ring domain and cleared by
 ring_rst_n. CONTROL bit 1 clears all of them. ERRORS reflects a core error in the ring domain within a few
@@ -317,5 +339,8 @@ ring_rst_n alone       The ring node, the registers (IN_CHANNELS, OUT_CHANNELS, 
                        configuration.
 both                   Everything above.
 =====================  ===================================================================================
+
+At power-up both resets must be asserted together, because ring_rst_n also initializes the clk side of the
+handshakes.
 
 While test_mode is 1 the reset synchronizers are bypassed, so the tester drives the resets directly.

@@ -22,3 +22,9 @@ sdc = ["constraints/olbia_spe_shift.sdc"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis; scan_out is tied low in the RTL"

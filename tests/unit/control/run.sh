@@ -8,7 +8,7 @@ mkdir -p "$build"
 echo "compiling the control bench"
 iverilog -g2012 -o "$build/control_tb.vvp" \
   "$root/tests/unit/control/control_tb.sv" \
-  "$root/tests/unit/control/kit_models.v" \
+  "$root/tests/unit/control/../../../tb/models/kit_cells.v" \
   "$root/rtl/spe_dma_port.sv" "$root/rtl/spe_act_port.sv" \
   "$root/rtl/spe_weight_buffer.sv" "$root/rtl/spe_param_buffer.sv" \
   "$root/rtl/spe_act_buffer.sv" "$root/rtl/spe_sequencer.sv" \
