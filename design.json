@@ -76,7 +76,7 @@
       "+test=ring",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=requant",
-      "+test=random"
+      "+test=random +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -264,6 +264,9 @@ that sees it fall also sees STATUS.busy of the new layer. After a clear, ERRORS 
 clear has reached the core and come back. The status bits cross one by one, so a single read can mix bits
 from adjacent clk cycles (busy falling and done rising, for example).
 
+PASSES counts up by one for each drained pass and shows it within 12 ring_clk cycles. It never counts down
+and never runs ahead of the East port by more than the pass whose last beat is in flight.
+
 Unused bits read 0 and writes to them are ignored. Other addresses read 0 and ignore writes. The ring domain
 holds IN_CHANNELS, OUT_CHANNELS, PIXEL_GROUPS and the start request, so ring_rst_n resets them and rst_n does
 not.

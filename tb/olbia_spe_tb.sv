@@ -46,11 +46,11 @@ module olbia_spe_tb;
   localparam int ROLE_BOTH_SWEEP = 7;
 
   localparam int GATE_DELAY_CYCLES = 256;
+  // A drained pass reaches PASSES within two handshakes of the counter crossing, about nine ring_clk cycles
+  localparam int PASSES_LATENCY_RING = 12;
   // ring_rst_n is released 7.5 ns ahead of edge 1, which meets setup there, so a header at edge 3 is served
   localparam int RING_FIRST_EDGE = 3;
   localparam int START_DELAY_CYCLES = 1500;
-  localparam real RESET_MINIMUM_NS = 40.0;
-  localparam real RING_PERIOD_NS = 10.0;
   localparam real WAIT_LIMIT_NS = 100000.0;
 
   // Run options
@@ -59,6 +59,8 @@ module olbia_spe_tb;
   int gap_percent = 0;
   int seed = 1;
   real period_ns = 0.9375;
+  real ring_period_ns = 10.0;
+  real reset_minimum_ns = 40.0;
   int failures = 0;
   bit measure_figure = 0;
 
@@ -76,14 +78,15 @@ module olbia_spe_tb;
     end
   end
 
-  // Start the ring clock off the core clock grid so that the phase drifts
+  // Start the ring clock off the core clock grid. Some runs stretch its period within 1% so that the two
+  // clocks meet in other phase sequences, which the crossings must survive as well.
   initial begin
     #3.3;
     forever begin
       ring_clk = 1'b1;
-      #(RING_PERIOD_NS / 2.0);
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD_NS / 2.0);
+      #(ring_period_ns / 2.0);
     end
   end
 
@@ -93,6 +96,7 @@ module olbia_spe_tb;
   // Design
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic [63:0] dma_tdata = '0;
   logic dma_tuser = 1'b0;
   logic dma_tlast = 1'b0;
@@ -137,7 +141,7 @@ module olbia_spe_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_valid (ring_out_valid),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -171,6 +175,22 @@ module olbia_spe_tb;
   int passes_since_reset = 0;
   bit core_out_of_reset = 1'b0;
   logic [8:0] errors_expected = '0;
+
+  // PASSES reads against the drained passes, judged only when no reset has acted within the crossing latency
+  bit poll_passes = 1'b0;
+  int reset_epoch = 0;
+  realtime settled_time = 0.0;
+  realtime passes_latency_ns = 0.0;
+  realtime pass_accept_time [PASS_DEPTH];
+  int passes_epoch = -1;
+  int passes_previous = 0;
+  int passes_reads = 0;
+  realtime passes_lag_ns = 0.0;
+
+  always @(rst_n or ring_rst_n) begin
+    reset_epoch++;
+    settled_time = $realtime;
+  end
 
   // Pass timing
   longint tile_done_cycle [PASS_DEPTH];
@@ -436,6 +456,8 @@ module olbia_spe_tb;
             last_beat_cycle[east_pass] = clk_cycle;
           measure_pass(expected);
           east_pass++;
+          if (passes_since_reset < PASS_DEPTH)
+            pass_accept_time[passes_since_reset] = $realtime;
           passes_since_reset++;
           beat_in_pass = 0;
         end
@@ -648,7 +670,45 @@ module olbia_spe_tb;
       if ($realtime > limit)
         fatal($sformatf("%s: %0d of %0d East beats after %0.0f ns", what, east_index, target, WAIT_LIMIT_NS));
       @(negedge ring_clk);
+      if (poll_passes)
+        check_passes_read();
     end
+  endtask
+
+  // Read PASSES while passes drain. Every value must be one that the counter held: never below a value read
+  // before, never more than one pass ahead of the East port, and behind it by no pass that drained more than
+  // the crossing latency before the read.
+  task automatic check_passes_read();
+    realtime start;
+    int epoch;
+    int seen;
+    int floor;
+    logic [15:0] value;
+
+    if (!rst_n || !ring_rst_n || ring_check_off || ring_host_busy)
+      return;
+    start = $realtime;
+    epoch = reset_epoch;
+    seen = passes_since_reset;
+    ring_read(REG_PASSES, value);
+    if (epoch != reset_epoch || start < settled_time + passes_latency_ns)
+      return;
+
+    floor = 0;
+    while (floor < seen && floor < PASS_DEPTH && pass_accept_time[floor] <= start - passes_latency_ns)
+      floor++;
+    if (passes_epoch == epoch && int'(value) < passes_previous)
+      fail($sformatf("PASSES went back from %0d to %0d", passes_previous, value));
+    if (int'(value) < floor)
+      fail($sformatf("PASSES read %0d, but %0d passes had drained %0.0f ns before the read", value, floor,
+                     passes_latency_ns));
+    if (int'(value) > passes_since_reset + 1)
+      fail($sformatf("PASSES read %0d with %0d passes drained", value, passes_since_reset));
+    if (int'(value) < seen && int'(value) < PASS_DEPTH && start - pass_accept_time[value] > passes_lag_ns)
+      passes_lag_ns = start - pass_accept_time[value];
+    passes_epoch = epoch;
+    passes_previous = int'(value);
+    passes_reads++;
   endtask
 
   task automatic wait_idle(input string what);
@@ -750,12 +810,12 @@ module olbia_spe_tb;
   task automatic both_abort(input int target);
     @(posedge ring_clk);
     #2.5;
-    $display("rst_n and ring_rst_n low for %0.0f ns in mid-traffic", RESET_MINIMUM_NS);
+    $display("rst_n and ring_rst_n low for %0.0f ns in mid-traffic", reset_minimum_ns);
     ring_check_off = 1'b1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     abandon_to(target);
-    #(RESET_MINIMUM_NS);
+    #(reset_minimum_ns);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     core_released();
@@ -772,7 +832,7 @@ module olbia_spe_tb;
     wait_ring(6);
     ring_expect(REG_ERRORS, 16'h0100, 16'h0100, "ring_frame before ring reset");
     ring_check_off = 1'b1;
-    $display("ring_rst_n low for %0.0f ns under a running layer", RESET_MINIMUM_NS);
+    $display("ring_rst_n low for %0.0f ns under a running layer", reset_minimum_ns);
     pulse_ring_reset_with_traffic();
     while (ring_high_edges < RING_FIRST_EDGE - 2)
       @(negedge ring_clk);
@@ -804,7 +864,7 @@ module olbia_spe_tb;
     fork
       ring_run(2);
     join_none
-    #(fall + RESET_MINIMUM_NS - $realtime);
+    #(fall + reset_minimum_ns - $realtime);
     ring_rst_n = 1'b1;
     errors_expected[8:7] = '0;
     while (ring_host_busy)
@@ -898,7 +958,7 @@ module olbia_spe_tb;
     end
     if (role == ROLE_CORE_MINIMUM) begin
       wait_clk(300);
-      core_abort(index + 1, RESET_MINIMUM_NS, 1'b0);
+      core_abort(index + 1, reset_minimum_ns, 1'b0);
       return;
     end
     if (role == ROLE_BOTH_MINIMUM) begin
@@ -973,7 +1033,7 @@ module olbia_spe_tb;
       rst_n = 1'b0;
     if (role != ROLE_CORE_SWEEP)
       ring_rst_n = 1'b0;
-    #(RESET_MINIMUM_NS);
+    #(reset_minimum_ns);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     if (role != ROLE_RING_SWEEP)
@@ -1099,6 +1159,20 @@ module olbia_spe_tb;
     ring_expect(REG_PIXEL_GROUPS, 16'h0077, 16'hFFFF, "PIXEL_GROUPS after a run of four beats");
     ring_expect(REG_IN_CHANNELS, 16'h00C3, 16'hFFFF, "IN_CHANNELS after a run of four beats");
     ring_expect(REG_ERRORS, 16'h0100, 16'hFFFF, "ERRORS after a run of four beats");
+
+    // Check the addresses one bit away from a register, with ring_frame set so that a stray clear shows
+    $display("ring: unused addresses next to the registers");
+    for (int address = 0; address < 8; address++) begin
+      for (int bit_index = 3; bit_index < 8; bit_index++) begin
+        ring_write(8'(address) ^ (8'd1 << bit_index), 16'hFFFF);
+        ring_expect(8'(address) ^ (8'd1 << bit_index), 16'h0000, 16'hFFFF, "unused address after a write");
+      end
+    end
+    ring_expect(REG_IN_CHANNELS, 16'h00C3, 16'hFFFF, "IN_CHANNELS after writes to unused addresses");
+    ring_expect(REG_OUT_CHANNELS, 16'h005A, 16'hFFFF, "OUT_CHANNELS after writes to unused addresses");
+    ring_expect(REG_PIXEL_GROUPS, 16'h0077, 16'hFFFF, "PIXEL_GROUPS after writes to unused addresses");
+    ring_expect(REG_STATUS, 16'h0010, 16'hFFFF, "STATUS after writes to unused addresses");
+    ring_expect(REG_ERRORS, 16'h0100, 16'hFFFF, "ERRORS after writes to unused addresses");
     ring_write(REG_CONTROL, 16'h0002);
     errors_expected = '0;
   endtask
@@ -1118,7 +1192,7 @@ module olbia_spe_tb;
 
     for (int edge_index = 1; edge_index <= 8; edge_index++) begin
       ring_check_off = 1'b1;
-      pulse_ring_reset(RESET_MINIMUM_NS);
+      pulse_ring_reset(reset_minimum_ns);
       repeat (edge_index - 1) @(posedge ring_clk);
       header = ring_header(REG_IN_CHANNELS, 1'b1, 4'd0, 1'b0);
       data = 16'h0040 + 16'(edge_index);
@@ -1147,6 +1221,33 @@ module olbia_spe_tb;
         fail($sformatf("frame at edge %0d after ring reset not dropped whole: %0d:%04x %0d:%04x, IN_CHANNELS %04x",
                        edge_index, header_valid, header_out, data_valid, data_out, value));
     end
+  endtask
+
+  // Run a layer with test_mode set, in which both resets act without their synchronizers
+  task automatic test_mode_case(input int index);
+    $display("test mode: both resets drive the logic directly");
+    ring_check_off = 1'b1;
+    test_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(reset_minimum_ns);
+
+    // Release between the edges of both clocks, because nothing synchronizes it
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_released();
+    dma_access_armed = 1'b0;
+    act_access_armed = 1'b0;
+    errors_expected = '0;
+    wait_ring(6);
+    ring_check_off = 1'b0;
+    wait_core_ready();
+    ring_expect(REG_ID, 16'h5E10 + 16'(channels_per_bank), 16'hFFFF, "ID in test mode");
+    ring_expect(REG_IN_CHANNELS, 16'h0000, 16'hFFFF, "IN_CHANNELS after reset in test mode");
+    run_case(index);
+    test_mode = 1'b0;
   endtask
 
   // Load the run
@@ -1202,6 +1303,13 @@ module olbia_spe_tb;
       gap_percent = 30;
       seed = 7;
     end
+    if (test_name == "groups" || test_name == "random")
+      ring_period_ns = 10.09;
+    poll_passes = test_name != "workload";
+    void'($value$plusargs("ring_ns=%f", ring_period_ns));
+    void'($value$plusargs("poll=%d", poll_passes));
+    reset_minimum_ns = ring_period_ns > 10.0 ? 4.0 * ring_period_ns : 40.0;
+    passes_latency_ns = real'(PASSES_LATENCY_RING) * ring_period_ns;
     void'($value$plusargs("ready=%s", ready_mode));
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("seed=%d", seed));
@@ -1215,14 +1323,15 @@ module olbia_spe_tb;
       ring_rx_data[index] = '0;
       ring_rx_valid[index] = 1'b0;
     end
-    $display("run %s: clk %0.4f ns, ready %s, gaps %0d%%, seed %0d", test_name, period_ns, ready_mode, gap_percent, seed);
+    $display("run %s: clk %0.4f ns, ring_clk %0.2f ns, ready %s, gaps %0d%%, seed %0d", test_name, period_ns,
+             ring_period_ns, ready_mode, gap_percent, seed);
     load_cases();
     measure_figure = test_name == "workload";
 
     // Both resets at the minimum length from power-up
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(RESET_MINIMUM_NS);
+    #(reset_minimum_ns);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_ring(6);
@@ -1235,10 +1344,11 @@ module olbia_spe_tb;
       run_case(0);
       ring_expect(REG_STATUS, 16'h0018, 16'hFFFF, "STATUS after a layer");
       check_pending = 1'b1;
-      for (int index = 1; index < case_count; index++)
+      for (int index = 1; index < case_count - 1; index++)
         run_case(index);
       check_pending = 1'b0;
       ring_reset_edges();
+      test_mode_case(case_count - 1);
     end else begin
       for (int index = 0; index < case_count; index++) begin
         if (int'(case_mem[index][91:88]) >= ROLE_CORE_SWEEP)
@@ -1260,6 +1370,12 @@ module olbia_spe_tb;
         fail($sformatf("only %0d passes measured", measured_passes));
       $display("worst of %0d passes: %0d cycles", measured_passes, worst_cycles);
       $display("FIGURE tile_cycles %0d", worst_cycles);
+    end
+    if (poll_passes) begin
+      if (passes_reads == 0)
+        fail("PASSES was never read while passes drained");
+      $display("PASSES read %0d times in traffic, at most %0.0f ns behind the East port", passes_reads,
+               passes_lag_ns);
     end
     $display("%0d beats in %0d passes checked, %0.1f us", beats_checked, east_pass, $realtime / 1000.0);
     if (failures != 0) begin

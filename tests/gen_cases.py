@@ -97,6 +97,22 @@ def fitted_parameters(rng, count, spread):
     return words
 
 
+def exact_layer(rng, channels_in, channels_out, pixel_groups):
+    """Return a layer whose results show every unit of its sums: small operands, scale 2 and shift 1."""
+    small = [-3, -2, -1, 1, 2, 3]
+    tiles = []
+    for _ in range(pixel_groups):
+        for width in model.group_widths(channels_out, C):
+            columns = [[(rng.choice(small), channel) for channel in range(width) if rng.random() < 0.5]
+                       for _ in range(channels_in)]
+            tiles.extend(fit_tiles(columns))
+    parameters = [model.pack_parameter(rng.randint(-20, 20), 2, 1, rng.randint(-20, 20))
+                  for _ in range(channels_out)]
+    groups = [[model.pack_activation([rng.randint(-3, 3) for _ in range(4)]) for _ in range(channels_in)]
+              for _ in range(pixel_groups)]
+    return model.Layer(channels_in, channels_out, parameters, groups, tiles)
+
+
 def product_spread(columns, density):
     return max(64, int(math.sqrt(max(1.0, columns * density)) * 74 * 74))
 
@@ -542,12 +558,16 @@ def ring(rng):
     run.add(Case("status", [LayerCase(random_layer(rng, 4, 4, 2, 0.5), START_AFTER_PARAMS)]))
     run.add(Case("pending", [LayerCase(random_layer(rng, 6, 8, 1, 0.5), act_gate_layer=1),
                              LayerCase(random_layer(rng, 5, 4, 1, 0.5))]))
+    run.add(Case("test mode", [LayerCase(exact_layer(rng, 12, 40, 2))]))
     run.write()
 
 
 def resets(rng):
     """Resets alone and together, in mid-traffic and across the start crossing."""
     run = RunWriter("resets")
+
+    # The file has no reset, so only its clear after reset gives these exact sums from a random start
+    run.add(Case("exact sums from a random start", [LayerCase(exact_layer(rng, 8, 40, 1))]))
     layer = random_layer(rng, 16, 32, 2, 0.3)
     layer.tiles[0] = model.encode_columns([[(3, 40)]] + [random_column(rng, GROUP, 0.3) for _ in range(15)])
     run.add(Case("channel error before reset", [LayerCase(layer)]))
@@ -559,10 +579,10 @@ def resets(rng):
                  role=ROLE_RING_RESET))
     run.add(Case("core reset at minimum", [LayerCase(random_layer(rng, 32, 32, 3, 0.3))],
                  role=ROLE_CORE_MINIMUM))
-    run.add(Case("after core reset", [LayerCase(random_layer(rng, 8, 8, 1, 0.5))], flags=0))
+    run.add(Case("after core reset", [LayerCase(exact_layer(rng, 8, 40, 1))], flags=0))
     run.add(Case("both resets at minimum", [LayerCase(random_layer(rng, 32, 32, 3, 0.3))],
                  role=ROLE_BOTH_MINIMUM))
-    run.add(Case("after both resets", [LayerCase(random_layer(rng, 8, 8, 1, 0.5))], flags=0))
+    run.add(Case("after both resets", [LayerCase(exact_layer(rng, 8, 40, 1))], flags=0))
     for role, offsets in ((ROLE_CORE_SWEEP, range(16)), (ROLE_RING_SWEEP, range(16)),
                           (ROLE_BOTH_SWEEP, range(0, 16, 2))):
         for offset in offsets:
@@ -622,6 +642,18 @@ def requant(rng):
     words = model.encode_columns(columns)
     layer = model.Layer(channels_in, GROUP, fitted_parameters(rng, GROUP, 300000), [acts], [words])
     run.add(Case("one lane a bank", [LayerCase(layer, bound=2 * len(words) + 2 * GROUP + 64)]))
+
+    # Three lanes on one bank and the fourth on the next, for each bank. Rotating priority serves the three
+    # two a cycle, so a word never costs more than two cycles. A fixed priority starves the third lane until
+    # its full FIFO stalls fetch.
+    for hot in range(4):
+        odd_lane = 3 if hot % 2 == 0 else 0
+        banks = [(hot + 1) % 4 if lane == odd_lane else hot for lane in range(4)]
+        columns = [[(random_weight(rng), 4 * rng.randrange(C) + bank) for bank in banks]
+                   for _ in range(channels_in)]
+        words = model.encode_columns(columns)
+        layer = model.Layer(channels_in, GROUP, fitted_parameters(rng, GROUP, 300000), [acts], [words])
+        run.add(Case(f"three lanes on bank {hot}", [LayerCase(layer, bound=2 * len(words) + 2 * GROUP + 64)]))
     run.write()
 
 
