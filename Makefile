@@ -1,0 +1,134 @@
+# olbia_spe implementation flow
+
+BUILD ?= build/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+export FLOW_BUILD := $(BUILD)
+export TMPDIR := /tmp
+export OMP_NUM_THREADS := 8
+
+# RTL file list from design.json; the list and the files, not the rest of design.json, feed synthesis
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL file list in design.json)
+endif
+
+HASHES := $(BUILD)/hashes
+TOOL_VERSIONS := $(shell $(OPENROAD) -version 2>/dev/null; $(YOSYS) -V 2>/dev/null)
+
+COMMON_TCL := flow/platform.tcl flow/load.tcl flow/settings.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/abc_delay.script
+SCAN_INPUTS := $(HASHES)/synth flow/scan.tcl $(COMMON_TCL)
+FLOORPLAN_INPUTS := $(HASHES)/scan flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/region.tcl \
+  flow/pdn.tcl flow/m7_reserve.tcl $(COMMON_TCL)
+GLOBAL_PLACE_INPUTS := $(HASHES)/floorplan flow/global_place.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+PLACE_INPUTS := $(HASHES)/global_place flow/place.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+
+.PHONY: all synth scan floorplan global_place place check-floorplan ci-flow clean-flow FORCE
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+global_place: $(BUILD)/4_global_place.odb
+place: $(BUILD)/5_place.odb
+
+# Record a stage's input content; the file is rewritten only when that content changes, so each
+# stage reruns on a change of content and never on a fresh checkout's dates alone
+define record_inputs
+	@mkdir -p $(HASHES)
+	@{ echo "$(TOOL_VERSIONS)"; for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
+endef
+
+# Run one stage with its log and runtime
+define run_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); $(2) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds s" >> $(BUILD)/reports/runtime.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(BUILD)/logs/$(1).log; echo "flow: $(1) FAILED after $$seconds s"; exit $$status; fi; \
+	  echo "flow: $(1) done in $$seconds s"
+endef
+
+$(HASHES)/synth: $(SYNTH_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/scan: $(SCAN_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/global_place: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/place: $(PLACE_INPUTS) FORCE
+	$(record_inputs)
+
+# Build the stage before first; its inputs reach the next stage through its hash file
+$(HASHES)/scan: | $(BUILD)/1_synth.v
+$(HASHES)/floorplan: | $(BUILD)/2_scan.odb
+$(HASHES)/global_place: | $(BUILD)/3_floorplan.odb
+$(HASHES)/place: | $(BUILD)/4_global_place.odb
+
+$(BUILD)/1_synth.v: $(HASHES)/synth
+	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(BUILD)/reports/synth_counts.txt
+
+$(BUILD)/2_scan.odb: $(HASHES)/scan
+	$(call run_stage,scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
+	@head -3 $(BUILD)/reports/scan.txt
+
+$(BUILD)/3_floorplan.odb: $(HASHES)/floorplan
+	$(call run_stage,floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+	@cat $(BUILD)/reports/core_size.txt
+
+$(BUILD)/4_global_place.odb: $(HASHES)/global_place
+	$(call run_stage,global_place,$(OPENROAD) -no_init -exit flow/global_place.tcl)
+
+$(BUILD)/5_place.odb: $(HASHES)/place
+	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	@cat $(BUILD)/reports/place_summary.txt
+
+# Floorplan and scan check of the placed database
+check-floorplan: $(BUILD)/5_place.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Flow through global placement with its gates. The floorplan check needs legal placement, so it
+# runs on the placed database (check-floorplan).
+ci-flow: $(BUILD)/4_global_place.odb
+	CHECK_STAGE=3_floorplan CHECK_GATES=grid $(OPENROAD) -no_init -exit flow/ci_checks.tcl
+	CHECK_STAGE=4_global_place CHECK_GATES="constraints macros supplies" CHECK_MODE=func $(OPENROAD) -no_init -exit flow/ci_checks.tcl
+	CHECK_STAGE=4_global_place CHECK_GATES=constraints CHECK_MODE=shift $(OPENROAD) -no_init -exit flow/ci_checks.tcl
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Tests that CI runs
+CI_OUT := build/ci
+SIGNOFF_CORES ?= 8
+
+.PHONY: test ci cases model-test function-test assertion-test early-test
+
+test: model-test function-test assertion-test ci-flow place check-floorplan early-test
+	@echo "test: every step passed"
+
+ci: test
+
+model-test:
+	$(PYTHON) tests/model_selftest.py
+
+function-test:
+	signoff run signoff/olbia_spe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+
+assertion-test:
+	$(PYTHON) scripts/bench_assertions.py $(CI_OUT)/bench_assertions
+
+early-test: $(BUILD)/5_place.odb
+	signoff run signoff/olbia_spe.toml --early $(BUILD)/5_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
+
+cases:
+	$(PYTHON) tests/gen_cases.py
