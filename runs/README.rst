@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is beside this table. Timing is at SS (0.63 V, 100 C) in
+``func`` with ideal clocks and wire parasitics estimated from placement. Paths through SRAM pins rest on the
+SRAMs' abstract, typical-only models, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - bench-01
+     - 6d0a20d
+     - RTL testbench, coverage, mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-01.rst <bench-01.rst>`_
+   * - synth-01
+     - 3e99015
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `synth-01.rst <synth-01.rst>`_
+   * - place-01
+     - 3e99015
+     - failed in detailed placement (DPL-0036)
+     - --
+     - --
+     - not run
+     - not run
+     - not run
+     - 30,935
+     - `place-01.rst <place-01.rst>`_
+   * - place-02
+     - a846082
+     - placement with timing repair
+     - +9.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,418
+     - `place-02.rst <place-02.rst>`_
