@@ -33,3 +33,6 @@ gives PARTIAL with lock, placement, constrained, exceptions and sdc passing.
 Not checked by this run: hold, the FF corner, the shift mode's timing, clock tree, routing, congestion and IR
 drop. The south-east quarter of the core holds few cells (``placed.png``), because the two fences hold most of
 the logic west of the parameter SRAM. Global-route congestion has not been looked at yet.
+
+``.ci/run`` on a fresh clone of commit 77d1388, with an empty HOME, rebuilt the same database in 36 minutes
+and gave the same figures (WNS +9.9 ps, 81,073 cells), so the flow repeats at its pinned thread count.
