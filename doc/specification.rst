@@ -244,5 +244,7 @@ workload (``FIGURE tile_cycles``), groups narrower than 4C, two slices a group, 
 back-pressure, every format error, the order of start and parameters, the ring, each reset alone and together,
 requantization extremes with next-cycle updates on one channel, and random layers. The RTL's own assertions
 (window slot reuse, unpack order, the eight-cycle bound, FIFO and port checks) run in
-``scripts/bench_assertions.py``, because signoff's bench is built without assertions. ``doc/design_review.rst``
+``scripts/bench_assertions.py``, because signoff's bench is built without assertions. It runs every entry as
+listed, from an all-ones start and from random starts with seeds 1 to 8, then once with the eight-cycle bound cut
+to five, where it must see the bound's assertion fire. ``doc/design_review.rst``
 maps each review finding to its run.

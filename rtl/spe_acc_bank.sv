@@ -147,8 +147,17 @@ module spe_acc_bank #(
   assign port0_age = cycle_count - port0_stamp;
   assign port1_age = cycle_count - port1_stamp;
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (!((drain_en | drain_clear) && busy)) else $error("drain while a bank port is active");
       assert ((port0_select & (port0_select - 1'b1)) == {ROWS{1'b0}}) else $error("port 0 selects two rows");
       assert ((port1_select & (port1_select - 1'b1)) == {ROWS{1'b0}}) else $error("port 1 selects two rows");
@@ -160,5 +169,6 @@ module spe_acc_bank #(
         else $error("weight read to update took more than 8 cycles without a wait");
     end
   end
+`endif
 
 endmodule

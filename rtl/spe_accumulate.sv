@@ -234,10 +234,20 @@ module spe_accumulate #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!reset && reset_seen) begin
       assert (port_shared == 8'd0) else $error("two lanes routed to one bank port");
     end
   end
+`endif
 
 endmodule

@@ -159,12 +159,22 @@ module spe_act_buffer (
                       | ({32{data_select[2]}} & word[2])
                       | ({32{data_select[3]}} & word[3]);
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check that fetch reads only a full bank and never meets a write
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert ((write_select & read_select) == 4'b0000) else $error("activation SRAM read and write in one cycle");
       assert (!abuf_rd_en || read_state == IN_USE) else $error("activation read from a bank not in use");
     end
   end
+`endif
 
 endmodule

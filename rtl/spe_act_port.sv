@@ -91,10 +91,20 @@ module spe_act_port (
       act_tready <= (count_next == 2'd0) || (count_next == 2'd1 && !act_tready);
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check the skid never overflows
   always @(posedge clk) begin
-    if (!reset)
+    if (!reset && reset_seen)
       assert (!(count == 2'd2 && pin_beat && !pop)) else $error("act skid overflow");
   end
+`endif
 
 endmodule

@@ -112,10 +112,20 @@ module spe_dma_port (
       dma_tready <= (count_next == 2'd0) || (count_next == 2'd1 && !dma_tready);
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check the skid never overflows
   always @(posedge clk) begin
-    if (!reset)
+    if (!reset && reset_seen)
       assert (!(count == 2'd2 && pin_beat && !pop)) else $error("dma skid overflow");
   end
+`endif
 
 endmodule

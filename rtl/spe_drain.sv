@@ -251,9 +251,18 @@ module spe_drain #(
       drain_busy <= 1'b0;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check the sequencer handshake and the buffer bound
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       if (drain_start)
         assert (!drain_busy && !file_clearing && drain_width != 7'd0 && drain_width <= GROUP_WIDTH)
           else $error("spe_drain: drain_start while busy or clearing, or with a bad width");
@@ -262,5 +271,6 @@ module spe_drain #(
           else $error("spe_drain: channel buffer overflow");
     end
   end
+`endif
 
 endmodule

@@ -292,11 +292,6 @@ module spe_fetch #(
         slot_data[slot] <= abuf_rd_data;
       if (issue_activation && (prefetch_slot == slot[1:0]))
         slot_column[slot] <= prefetch_column;
-
-      if (!reset) begin
-        assert (!(activation_arrival && (activation_arrival_slot == slot[1:0])) || !slot_referenced[slot])
-          else $error("window slot written while FIFO entries still refer to it");
-      end
     end
   end
 
@@ -305,9 +300,23 @@ module spe_fetch #(
   assign busy = pass_start | (read_count < slice_words) | wbuf_rd_en | read_stage1 | word_arrival
                 | (buffer_count != 3'd0) | abuf_rd_en | activation_stage1 | activation_arrival;
 
-  // Check the window and the pass sequence
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  // Check the window and the pass sequence
+  always @(posedge clk) begin : check_window
+    integer slot;
+
+    if (!reset && reset_seen) begin
+      for (slot = 0; slot < 4; slot = slot + 1)
+        assert (!(activation_arrival && (activation_arrival_slot == slot[1:0])) || !slot_referenced[slot])
+          else $error("window slot written while FIFO entries still refer to it");
       assert (!(unpack && column_in_layer) || (slot_loaded[column_slot] && (slot_column[column_slot] == column)))
         else $error("word unpacked before its slot holds its column");
       assert (!(buffer_push && (buffer_count == WORD_BUFFER_DEPTH) && !buffer_pop)) else $error("word buffer overflow");
@@ -324,5 +333,6 @@ module spe_fetch #(
       end
     end
   end
+`endif
 
 endmodule

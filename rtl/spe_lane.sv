@@ -155,9 +155,18 @@ module spe_lane (
 
   assign busy = (fifo_count != 4'd0) | operand_valid | (product_destination != 8'd0);
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check FIFO use
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(write && (fifo_count == 4'd8))) else $error("lane FIFO overflow");
       assert (!(grant && (request == 4'd0))) else $error("lane granted without a request");
       assert ((request != 4'd0) == (fifo_count != 4'd0)) else $error("lane request does not match the FIFO count");
@@ -167,5 +176,6 @@ module spe_lane (
       assert (!(request != 4'd0) || (head_slot == entry_slot[read_pointer])) else $error("head slot does not match the FIFO head");
     end
   end
+`endif
 
 endmodule

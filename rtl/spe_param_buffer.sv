@@ -112,10 +112,20 @@ module spe_param_buffer (
 
   assign pbuf_rd_data = word_register;
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check the port is never shared
   always @(posedge clk) begin
-    if (!reset)
+    if (!reset && reset_seen)
       assert (!(write_valid && pbuf_rd_en)) else $error("parameter SRAM read and write in one cycle");
   end
+`endif
 
 endmodule

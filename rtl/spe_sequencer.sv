@@ -233,12 +233,22 @@ module spe_sequencer #(
       status_ready <= ~file_clearing;
   end
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check the pass ordering
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert (!(slice_done && state != SLICE_WAIT)) else $error("slice_done outside a pass");
       assert (!(drain_read_done && !drain_active)) else $error("drain_read_done without a drain");
     end
   end
+`endif
 
 endmodule

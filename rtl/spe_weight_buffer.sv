@@ -152,12 +152,22 @@ module spe_weight_buffer (
                       | ({64{data_select[2]}} & word[2])
                       | ({64{data_select[3]}} & word[3]);
 
+`ifndef SYNTHESIS
+  // Hold the checks until reset has been clocked in, because the registers start random
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   // Check that the fetch reads only a full buffer and never meets a write
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && reset_seen) begin
       assert ((write_select & read_select) == 4'b0000) else $error("weight SRAM read and write in one cycle");
       assert (!wbuf_rd_en || buffer_full[read_buffer]) else $error("weight read from a buffer that is not full");
     end
   end
+`endif
 
 endmodule

@@ -29,6 +29,9 @@ interface), a bypassed reset synchronizer into the ring domain (which only short
 interface bounds from above), and one mutant whose equivalence proof timed out.
 
 ``scripts/bench_assertions.py`` was seen to fail: with the eight-cycle bound in ``spe_acc_bank`` cut to five,
-10 of 11 runs stopped on the assertion. Random-state starts with seeds 1, 2 and 5 to 8 stop at time 0 on RTL
-assertions that are gated on a reset which is itself random before rst_n has been clocked in. The runs use
-seeds that pass, and this stays listed.
+10 of 11 runs stopped on the assertion. Random-state starts with seeds 1, 2 and 5 to 8 then stopped at time 0 on
+RTL assertions that were gated on a reset which is itself random before rst_n has been clocked in. Each check
+block now waits until its module has sampled its reset once (a simulation-only flag outside synthesis). Moving
+one assertion out of a clocked block changed ABC's mapping (79,484 to 79,606 cells), so the flow was run
+again from synthesis. The script runs every entry as listed, from all ones and from seeds 1 to 8:
+111 runs pass, and its built-in fault run (the bound cut to five) stops 10 of 11 runs on the assertion.
