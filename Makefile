@@ -20,13 +20,19 @@ TOOL_VERSIONS := $(shell $(OPENROAD) -version 2>/dev/null; $(YOSYS) -V 2>/dev/nu
 
 COMMON_TCL := flow/platform.tcl flow/load.tcl flow/settings.tcl
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/platform.tcl flow/abc_delay.script
-SCAN_INPUTS := $(HASHES)/synth flow/scan.tcl $(COMMON_TCL)
+# The scan stage reads the netlist itself, so an RTL change that leaves the netlist as it was
+# reruns synthesis alone
+SCAN_INPUTS := $(BUILD)/1_synth.v $(BUILD)/synchronizers.txt flow/scan.tcl $(COMMON_TCL)
 FLOORPLAN_INPUTS := $(HASHES)/scan flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/region.tcl \
   flow/pdn.tcl flow/m7_reserve.tcl $(COMMON_TCL)
 GLOBAL_PLACE_INPUTS := $(HASHES)/floorplan flow/global_place.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
-PLACE_INPUTS := $(HASHES)/global_place flow/place.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+PLACE_INPUTS := $(HASHES)/global_place flow/place.tcl flow/stitch.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
 
-.PHONY: all synth scan floorplan global_place place check-floorplan ci-flow clean-flow FORCE
+.PHONY: all synth scan floorplan global_place place cts global_route detail_route check-floorplan ci-flow \
+  clean-flow FORCE
 
 all: place
 
@@ -35,6 +41,9 @@ scan: $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/3_floorplan.odb
 global_place: $(BUILD)/4_global_place.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/6_cts.odb
+global_route: $(BUILD)/7_global_route.odb
+detail_route: $(BUILD)/8_route.odb
 
 # Record a stage's input content; the file is rewritten only when that content changes, so each
 # stage reruns on a change of content and never on a fresh checkout's dates alone
@@ -65,12 +74,20 @@ $(HASHES)/global_place: $(GLOBAL_PLACE_INPUTS) FORCE
 	$(record_inputs)
 $(HASHES)/place: $(PLACE_INPUTS) FORCE
 	$(record_inputs)
+$(HASHES)/cts: $(CTS_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/global_route: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/detail_route: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(record_inputs)
 
 # Build the stage before first; its inputs reach the next stage through its hash file
-$(HASHES)/scan: | $(BUILD)/1_synth.v
 $(HASHES)/floorplan: | $(BUILD)/2_scan.odb
 $(HASHES)/global_place: | $(BUILD)/3_floorplan.odb
 $(HASHES)/place: | $(BUILD)/4_global_place.odb
+$(HASHES)/cts: | $(BUILD)/5_place.odb
+$(HASHES)/global_route: | $(BUILD)/6_cts.odb
+$(HASHES)/detail_route: | $(BUILD)/7_global_route.odb
 
 $(BUILD)/1_synth.v: $(HASHES)/synth
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
@@ -90,6 +107,18 @@ $(BUILD)/4_global_place.odb: $(HASHES)/global_place
 $(BUILD)/5_place.odb: $(HASHES)/place
 	$(call run_stage,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 	@cat $(BUILD)/reports/place_summary.txt
+
+$(BUILD)/6_cts.odb: $(HASHES)/cts
+	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
+	@cat $(BUILD)/reports/cts_slack.txt
+
+$(BUILD)/7_global_route.odb: $(HASHES)/global_route
+	$(call run_stage,global_route,$(OPENROAD) -no_init -exit flow/global_route.tcl)
+	@cat $(BUILD)/reports/global_route_slack.txt
+
+$(BUILD)/8_route.odb: $(HASHES)/detail_route
+	$(call run_stage,detail_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
 # Floorplan and scan check of the placed database
 check-floorplan: $(BUILD)/5_place.odb

@@ -55,11 +55,13 @@ set_input_delay {*}$outside -min 0 [get_ports out_tready]
 set_output_delay {*}$outside -max [expr {0.45 * $clk_period}] [get_ports {out_tdata* out_tuser* out_tlast out_tvalid}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata* out_tuser* out_tlast out_tvalid}]
 
-# Scan ports against clk
-set_input_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan ports of chains 0 to 6 against clk
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max [expr {0.50 * $clk_period}] $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_output_delay {*}$outside -max [expr {0.50 * $clk_period}] $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # South register ring
 set ring_outside [at_mean_arrival ring_clk]
@@ -67,6 +69,12 @@ set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {r
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data* ring_in_valid}]
 set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data* ring_out_valid}]
+
+# Scan ports of chain 7, which runs through the ring registers
+set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n are asynchronous inputs that reach only the first stages of the reset

@@ -7,6 +7,9 @@ read_slow_libraries
 read_constraints func
 set_wire_parasitics
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Stitch the scan chains by location before repair, so that their wires get buffered too
+source [file join [file dirname [info script]] stitch.tcl]
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout with LVT buffers. The case analysis on scan_en is lifted
@@ -83,3 +86,4 @@ close $handle
 puts "place: [dict get $counts cells] cells, [dict get $counts slvt] SLVT, worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 
 write_db $build/5_place.odb
+write_verilog $build/5_place.v

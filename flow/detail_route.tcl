@@ -1,0 +1,16 @@
+# Detailed routing
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build/7_global_route.odb
+set reports $build/reports
+
+# Route on M2 to M7 with the guides of global routing, and stop on any marker left
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -output_drc $reports/detail_route_drc.rpt -droute_end_iter 64 -or_seed 1 -or_k 1 -verbose 1
+set markers [detailed_route_num_drvs]
+puts "detail_route: $markers markers left"
+write_db $build/8_route.odb
+if {$markers > 0} {
+  error "detail_route: $markers markers left, see $reports/detail_route_drc.rpt"
+}

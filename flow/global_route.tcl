@@ -1,0 +1,40 @@
+# Global routing and repair on routed wires
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+read_db $build/6_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_constraints func
+set_tree_parasitics
+
+# Keep clock wires off M2 and M3, where the cell pins crowd them
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
+set reports $build/reports
+
+# Route with the congestion report kept for the layout review
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route_start
+
+# Repair slew and capacitance, then setup and hold, on the routed estimate
+set_repair_dont_use 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing global_route
+write_db $build/7_global_route.odb
