@@ -81,6 +81,34 @@ puts [format "check_floorplan: core %.3f x %.3f um, starting utilization %.2f%%,
   $core_width $core_height [expr {100 * $start}] [expr {100 * $placed}]]
 check "utilization and outline" $problems
 
+# Vt mix: SLVT share of the standard cells, with taps, fill and decap left out
+set problems {}
+set slvt_limit 0.32
+set standard_cells 0
+set slvt_cells 0
+set left_out 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    incr left_out
+    continue
+  }
+  incr standard_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$standard_cells > 0 ? double($slvt_cells) / $standard_cells : 1.0}]
+if {$standard_cells == 0 || $slvt_share > $slvt_limit} {
+  lappend problems [format "SLVT share %.2f%%, limit %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_limit}]]
+}
+puts [format "check_floorplan: %d SLVT of %d standard cells, %.2f%%, with %d taps, fill and decap cells left out" \
+  $slvt_cells $standard_cells [expr {100 * $slvt_share}] $left_out]
+check "vt mix" $problems
+
 # Macros: the row of eight against the north edge, in order, pins facing across channels
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -295,25 +323,10 @@ dict for {side pins} $by_interface {
 }
 check "pin sides" $problems
 
-# Routing layers: signals up to the top signal layer, supply pins on M9
+# Routing layers: signals up to M7 in the flow settings, supply pins on M9
 set problems {}
 if {$max_signal_layer ne "M7"} {
   lappend problems "flow settings route signals up to $max_signal_layer"
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $max_signal_layer] getRoutingLevel]} {
-      lappend problems "[$net getName] routes on [[$shape getTechLayer] getName]"
-      break
-    }
-  }
 }
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -333,7 +346,17 @@ foreach net_name {VDD VSS} {
 }
 check "routing layers" $problems
 
-# Reserved M7 tracks: every third track blocked over the die, and no supply metal on one
+# Return the reserved track that metal from x0 to x1 comes within half a pitch of, or nothing
+proc reserved_track {x0 x1} {
+  global reserved half_pitch
+  set index [lsearch -sorted -integer -bisect $reserved [expr {$x1 + $half_pitch - 1}]]
+  if {$index >= 0 && [lindex $reserved $index] > $x0 - $half_pitch} {
+    return [lindex $reserved $index]
+  }
+  return ""
+}
+
+# Reserved M7 tracks: every third track blocked over the die, and no supply metal or pin on one
 set problems {}
 set layer [$tech findLayer $reserved_layer]
 set tracks [[$block findTrackGrid $layer] getGridX]
@@ -372,8 +395,114 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $layer && [reserved_track [$box xMin] [$box xMax]] ne ""} {
+        lappend problems "pin [$bterm getName] takes reserved track [microns [reserved_track [$box xMin] [$box xMax]]]"
+      }
+    }
+  }
+}
 puts "check_floorplan: [llength $reserved] of [llength $tracks] $reserved_layer tracks reserved"
 check "reserved $reserved_layer tracks" $problems
+
+# Return the metal of a routed wire as {layer kind x0 y0 x1 y1}, with each via as its two
+# metal boxes
+proc wire_metal {wire} {
+  set metal {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend metal [list [$shape getTechLayer] wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set origin_x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+      set origin_y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+          lappend metal [list [$box getTechLayer] via \
+            [expr {[$box xMin] + $origin_x}] [expr {[$box yMin] + $origin_y}] \
+            [expr {[$box xMax] + $origin_x}] [expr {[$box yMax] + $origin_y}]]
+        }
+      }
+    }
+  }
+  return $metal
+}
+
+# Routed signal nets: metal on M2 to M7, M1 only on the net's own pins, and nothing on a reserved
+# M7 track. A placed database has no signal wires yet, so these two checks wait for routing.
+set routed_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+if {$routed_nets == 0} {
+  puts "check_floorplan: routed signal layers not applicable, no signal net is routed in this database"
+  puts "check_floorplan: routed $reserved_layer tracks not applicable, no signal net is routed in this database"
+} else {
+  set layer_problems {}
+  set track_problems {}
+  set lowest [[$tech findLayer $min_signal_layer] getRoutingLevel]
+  set highest [[$tech findLayer $max_signal_layer] getRoutingLevel]
+  set reserved_level [$layer getRoutingLevel]
+
+  # Let M1 wire reach one M1 pitch beyond the pin, which covers the via enclosure and the
+  # router's minimum-area patch. A via to M1 must land on a pin of its own net.
+  set access_margin [[$tech findLayer M1] getPitch]
+  set shapes 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set name [plain [$net getName]]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [$iterm getBBox]
+    }
+    foreach box [wire_metal $wire] {
+      incr shapes
+      lassign $box box_layer kind x0 y0 x1 y1
+      set level [$box_layer getRoutingLevel]
+      set where "[$box_layer getName] at ([microns $x0], [microns $y0])"
+      if {$level > $highest} {
+        lappend layer_problems "$name has a $kind on $where"
+      } elseif {$level < $lowest} {
+        set margin [expr {$kind eq "via" ? 0 : $access_margin}]
+        set on_pin 0
+        foreach pin $pins {
+          if {$kind eq "via" && $x0 < [$pin xMax] && [$pin xMin] < $x1 && $y0 < [$pin yMax] && [$pin yMin] < $y1} {
+            set on_pin 1
+          }
+          if {$kind eq "wire" && $x0 >= [$pin xMin] - $margin && $x1 <= [$pin xMax] + $margin \
+              && $y0 >= [$pin yMin] - $margin && $y1 <= [$pin yMax] + $margin} {
+            set on_pin 1
+          }
+        }
+        if {!$on_pin} {
+          lappend layer_problems "$name has a $kind on $where away from its pins"
+        }
+      } elseif {$level == $reserved_level && [reserved_track $x0 $x1] ne ""} {
+        lappend track_problems "$name has a $kind on reserved track [microns [reserved_track $x0 $x1]], $where"
+      }
+    }
+  }
+  puts "check_floorplan: $routed_nets routed signal nets, $shapes metal shapes"
+  check "routed signal layers" $layer_problems
+  check "routed $reserved_layer tracks" $track_problems
+}
 
 # Return 1 when a net is the port's own net or is driven from it through buffers only
 proc buffered_from {net port_net} {
@@ -382,7 +511,11 @@ proc buffered_from {net port_net} {
       return 1
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       return 0
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -431,8 +564,181 @@ foreach inst [$block getInsts] {
 if {$scan_flops + $kept_flops != $synthesized} {
   lappend problems "$scan_flops scan and $kept_flops synchronizer flops, but synthesis gave $synthesized"
 }
-puts "check_floorplan: $scan_flops scan flops, $kept_flops synchronizer flops, chains not stitched yet"
+puts "check_floorplan: $scan_flops scan flops, $kept_flops synchronizer flops"
 check "scan flops" $problems
+
+# Return 1 for a buffer or an inverter, which a chain or a clock may pass through
+proc repeater {inst} {
+  foreach pattern {BUF* HB* INV*} {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return what drives a net through buffers and inverters: {port NAME}, {flop INST} for a scan
+# flop's QN, or {other TEXT}
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return {other "an unconnected pin"}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+      return [list other "undriven net [$net getName]"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      return [list flop $inst]
+    }
+    if {[string match DFFHQN* $master]} {
+      return [list other "synchronizer flop [plain [$inst getName]]"]
+    }
+    if {![repeater $inst]} {
+      return [list other "[plain [$inst getName]]/[[$driver getMTerm] getName] ($master)"]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list other "a path of over 64 buffers"]
+}
+
+# Return the clock port behind a clock pin, through clock gates, clock buffers and inverters
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "nothing"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "[plain [$inst getName]] ($master)"
+    }
+  }
+  return "a path of over 64 cells"
+}
+
+# Scan chains: seven on clk and one on ring_clk, each from scan_in to scan_out of its own index
+set problems {}
+set chain_clocks {clk clk clk clk clk clk clk ring_clk}
+set port_names [lmap bterm [$block getBTerms] {$bterm getName}]
+set scan_ins [llength [lsearch -all $port_names {scan_in\[*\]}]]
+set scan_outs [llength [lsearch -all $port_names {scan_out\[*\]}]]
+if {$scan_ins != [llength $chain_clocks] || $scan_outs != [llength $chain_clocks]} {
+  lappend problems "$scan_ins scan_in and $scan_outs scan_out ports, expected [llength $chain_clocks] of each"
+}
+
+# Link every scan input and scan_out port to the scan flop or port that feeds it
+set followers {}
+set scan_insts {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend scan_insts $inst
+  set source [scan_source [[$inst findITerm SI] getNet]]
+  if {[lindex $source 0] eq "other"} {
+    lappend problems "SI of [plain [$inst getName]] comes from [lindex $source 1]"
+    continue
+  }
+  dict lappend followers $source [list flop $inst]
+}
+for {set index 0} {$index < $scan_outs} {incr index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    lappend problems "no port scan_out\[$index\]"
+    continue
+  }
+  set source [scan_source [$bterm getNet]]
+  if {[lindex $source 0] eq "other"} {
+    lappend problems "scan_out\[$index\] comes from [lindex $source 1]"
+    continue
+  }
+  dict lappend followers $source [list port "scan_out\[$index\]"]
+}
+dict for {source next} $followers {
+  if {[llength $next] > 1} {
+    set name [expr {[lindex $source 0] eq "port" ? [lindex $source 1] : [plain [[lindex $source 1] getName]]}]
+    lappend problems "$name feeds [llength $next] scan inputs"
+  }
+}
+
+# Walk each chain from its scan_in port
+set chain_of {}
+for {set index 0} {$index < $scan_ins} {incr index} {
+  set at [list port "scan_in\[$index\]"]
+  set length 0
+  set clocks {}
+  while {1} {
+    if {![dict exists $followers $at]} {
+      set name [expr {[lindex $at 0] eq "port" ? [lindex $at 1] : [plain [[lindex $at 1] getName]]}]
+      lappend problems "chain $index stops at $name after $length flops"
+      break
+    }
+    lassign [lindex [dict get $followers $at] 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$index\]"} {
+        lappend problems "chain $index ends at $item"
+      }
+      break
+    }
+    if {[dict exists $chain_of $item]} {
+      lappend problems "chain $index runs into [plain [$item getName]] a second time"
+      break
+    }
+    dict set chain_of $item $index
+    incr length
+    dict incr clocks [clock_port [[$item findITerm CLK] getNet]]
+    set name [plain [$item getName]]
+    foreach prefix $synchronizers {
+      if {[string first $prefix/ $name] == 0} {
+        lappend problems "synchronizer flop $name is on chain $index"
+      }
+    }
+    set at [list flop $item]
+  }
+  set expected [lindex $chain_clocks $index]
+  if {$length > 0 && [dict keys $clocks] ne [list $expected]} {
+    lappend problems "chain $index is clocked from [join [dict keys $clocks] {, }], expected $expected"
+  }
+  set clock_names [expr {$length > 0 ? [join [dict keys $clocks] {, }] : "no clock"}]
+  puts "check_floorplan: chain $index has $length flops on $clock_names"
+}
+
+# Count the scan flops that no chain reaches
+set missing 0
+foreach inst $scan_insts {
+  if {![dict exists $chain_of $inst]} {
+    incr missing
+    if {$missing <= 3} {
+      lappend problems "[plain [$inst getName]] is on no chain"
+    }
+  }
+}
+if {$missing > 3} {
+  lappend problems "[expr {$missing - 3}] more scan flops are on no chain"
+}
+puts "check_floorplan: [dict size $chain_of] of [llength $scan_insts] scan flops on $scan_ins chains"
+check "scan chains" $problems
 
 # Accumulator file: one fenced rectangle holding every bank cell, directly east of the lanes' fence
 set problems {}
