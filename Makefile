@@ -34,7 +34,7 @@ DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL
 .PHONY: all synth scan floorplan global_place place cts global_route detail_route check-floorplan ci-flow \
   clean-flow FORCE
 
-all: place
+all: gds views
 
 synth: $(BUILD)/1_synth.v
 scan: $(BUILD)/2_scan.odb
@@ -119,6 +119,69 @@ $(BUILD)/7_global_route.odb: $(HASHES)/global_route
 
 $(BUILD)/8_route.odb: $(HASHES)/detail_route
 	$(call run_stage,detail_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
+
+
+# Final stage, GDS and hand-off views
+
+VIEWS := $(dir $(BUILD))views
+FINAL_INPUTS := $(HASHES)/detail_route flow/final.tcl $(COMMON_TCL)
+GDS_INPUTS := $(HASHES)/final flow/gds.sh flow/platform.tcl
+VIEWS_INPUTS := $(HASHES)/final flow/views.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+
+.PHONY: final gds views
+
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
+views: $(VIEWS)/olbia_spe.lef $(VIEWS)/olbia_spe_slow.lib $(VIEWS)/olbia_spe_fast.lib
+
+$(HASHES)/final: $(FINAL_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/gds: $(GDS_INPUTS) FORCE
+	$(record_inputs)
+$(HASHES)/views: $(VIEWS_INPUTS) FORCE
+	$(record_inputs)
+
+$(HASHES)/final: | $(BUILD)/8_route.odb
+$(HASHES)/gds: | $(BUILD)/9_final.odb
+$(HASHES)/views: | $(BUILD)/9_final.odb
+
+# The DEF and the netlist are written with the database
+$(BUILD)/9_final.odb: $(HASHES)/final
+	$(call run_stage,final,$(OPENROAD) -no_init -exit flow/final.tcl)
+	@grep -E '^(m1_routing_shapes|decaps_replaced)' $(BUILD)/reports/final_fill.txt
+
+$(BUILD)/9_final.gds: $(HASHES)/gds
+	$(call run_stage,gds,bash flow/gds.sh)
+
+# One session for each corner. The abstract's session reads the slow SPEF for the SDC that it writes.
+$(VIEWS)/olbia_spe_slow.lib: $(HASHES)/views
+	$(call run_stage,views_slow,VIEW=slow $(OPENROAD) -no_init -exit flow/views.tcl)
+$(VIEWS)/olbia_spe_fast.lib: $(HASHES)/views
+	$(call run_stage,views_fast,VIEW=fast $(OPENROAD) -no_init -exit flow/views.tcl)
+$(VIEWS)/olbia_spe.lef: $(HASHES)/views $(VIEWS)/olbia_spe_slow.lib
+	$(call run_stage,views_abstract,VIEW=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
+
+# Sign-off: the signoff command on the final layout, then the project's own checks. Every step
+# runs, and the target fails if any of them failed.
+OWN := build/own
+
+.PHONY: signoff scan-sim four-state-sim check-final
+
+signoff: $(BUILD)/9_final.gds views
+	@status=0; \
+	  signoff run signoff/olbia_spe.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(MAKE) --no-print-directory scan-sim four-state-sim check-final || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \
+	  echo "signoff: the signoff command and the own checks passed"
+
+scan-sim: $(BUILD)/9_final.odb
+	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/9_final.v $(OWN)/scan_shift
+
+four-state-sim: $(BUILD)/9_final.odb
+	$(PYTHON) scripts/four_state_sim.py $(BUILD)/9_final.v $(OWN)/four_state
+
+check-final: $(BUILD)/9_final.odb
+	CHECK_DATABASE=$(BUILD)/9_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Floorplan and scan check of the placed database
 check-floorplan: $(BUILD)/5_place.odb

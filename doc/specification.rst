@@ -144,10 +144,26 @@ shift and capture paths are timed at 10 ns.
 DFT
 ---
 
-The flow swaps every functional flop for a scan flop of the same drive, except the synchronizer flops, and
-stitches eight chains: seven on clk and one on ring_clk, so that no chain crosses clocks. ASAP7's SDFH flops
-have only QN, so the chains invert. Clock gates are the kit's ICG cells, whose test enable is scan_en. scan_out
-is tied low in the RTL until the chains are stitched.
+The flow swaps every functional flop for a scan flop of the same drive, except the 42 synchronizer flops, and
+stitches eight chains by location after global placement: seven on clk, each a west-to-east strip of the core
+clock's flops (1,097 or 1,098), and one of 138 flops on ring_clk, so that no chain crosses clocks and none
+needs a lockup latch. Each chain runs north through the west half of its strip and back south through the east
+half, so both of its ends lie near the test pins on the south edge. ASAP7's SDFH flops have only QN, so a chain
+inverts once a flop, and a chain of odd length inverts overall. Clock gates are the kit's ICG cells, whose test
+enable is scan_en. scan_out is tied low in the RTL, and the stitch replaces those ties.
+
+Clock tree
+----------
+
+Each clock gets one tree of LVT buffers (BUFx4 to BUFx12f), with leaves of up to 24 sinks inside 40 um. The
+SRAM clock pins are taken off clk before the tree is built and each is then joined to the ungated leaf of the
+core tree nearest its pin. Left on clk, the tree builder gives the macros a tree of their own, which clocks
+them well ahead of the registers that face them and turns their hold margin into a large repair. The
+accumulator rows, the SRAM word registers and the window are behind the kit's clock gates, which sit at the
+level of the macros in the tree, so a gate's enable path sees about 150 ps less clock than its launching flop.
+The tree is timed in a fresh session with the port budgets moved onto the propagated clocks, then repaired for
+setup at SS, for hold at SS and FF, and once more for hold with scan_en free so that every shift path is
+covered.
 
 Size
 ----
