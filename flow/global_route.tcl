@@ -31,9 +31,14 @@ repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
+
+# Route every net again from scratch. The incremental pass reroutes only what repair touched and
+# left overflow that a full route with its extra iterations clears.
+grt::clear_route_guides
+global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_repair_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage_timing global_route
