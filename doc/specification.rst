@@ -201,8 +201,10 @@ core on the site and row grid  224.64 x 139.86 um
 starting utilization           47.5%
 =============================  ==================
 
-The width is rounded up to whole sites and tracks and the height to whole row pairs. These figures are from
-place-02 and are recomputed by the floorplan stage at every run until RTL freeze fixes the outline.
+The width is rounded up to whole sites and tracks and the height to whole row pairs. The outline is frozen with
+the RTL at this size: a die of 226.80 x 142.02 um with the core inset by 1.08 um on every side. The
+floorplan stage still derives it from the netlist, and the floorplan check fails if the result ever moves
+from the frozen outline.
 
 All nine macros are 42 um tall with their pins on one long side (M4). Eight sit in one row against the north
 core edge: from the west, activation banks A0 to A3, then weight SRAMs W0 to W3. They are paired so that two

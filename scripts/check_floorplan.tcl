@@ -69,6 +69,22 @@ set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - $aspect_ratio) > 0.02} {
   lappend problems "aspect ratio [format %.3f $aspect], expected $aspect_ratio"
 }
+
+# Hold the outline to the one frozen with the RTL
+set frozen_die {0.0 0.0 226.8 142.02}
+set frozen_core {1.08 1.08 225.72 140.94}
+set die [$block getDieArea]
+set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+foreach name {die core} {
+  foreach value [set ${name}_box] frozen [set frozen_$name] {
+    if {abs($value - $frozen) > 0.0005} {
+      lappend problems "$name [set ${name}_box] um is not the frozen [set frozen_$name] um"
+      break
+    }
+  }
+}
+
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
