@@ -6,8 +6,8 @@ read_db $build/7_global_route.odb
 set reports $build/reports
 
 # Route on M2 to M7 with the guides of global routing, and stop on any marker left
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -output_drc $reports/detail_route_drc.rpt -droute_end_iter 64 -or_seed 1 -or_k 1 -verbose 1
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+detailed_route -output_drc $reports/detail_route_drc.rpt -droute_end_iter 64 -or_seed 1 -or_k 1 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "detail_route: $markers markers left"
 write_db $build/8_route.odb
