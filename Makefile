@@ -31,6 +31,10 @@ CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/corners.tcl 
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
 
+# Detailed routing iterations: 64 for a clean route; a first pass can stop sooner with markers left
+DETAIL_ROUTE_ITERATIONS ?= 64
+export DETAIL_ROUTE_ITERATIONS
+
 .PHONY: all synth scan floorplan global_place place cts global_route detail_route check-floorplan ci-flow \
   clean-flow FORCE
 
@@ -49,7 +53,7 @@ detail_route: $(BUILD)/8_route.odb
 # stage reruns on a change of content and never on a fresh checkout's dates alone
 define record_inputs
 	@mkdir -p $(HASHES)
-	@{ echo "$(TOOL_VERSIONS)"; for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } | sha256sum > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; $(if $(STAGE_SETTINGS),echo "$(STAGE_SETTINGS)";) for file in $(filter-out FORCE,$^); do echo "$$file"; cat "$$file"; done; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
 endef
 
@@ -80,6 +84,7 @@ $(HASHES)/global_route: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(record_inputs)
 $(HASHES)/detail_route: $(DETAIL_ROUTE_INPUTS) FORCE
 	$(record_inputs)
+$(HASHES)/detail_route: private STAGE_SETTINGS = iterations $(DETAIL_ROUTE_ITERATIONS)
 
 # Build the stage before first; its inputs reach the next stage through its hash file
 $(HASHES)/floorplan: | $(BUILD)/2_scan.odb
