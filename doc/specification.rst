@@ -266,3 +266,12 @@ requantization extremes with next-cycle updates on one channel, and random layer
 listed, from an all-ones start and from random starts with seeds 1 to 8, then once with the eight-cycle bound cut
 to five, where it must see the bound's assertion fire. ``doc/design_review.rst``
 maps each review finding to its run.
+
+Sign-off is the ``signoff`` command on the final layout. Three short scripts of the project cover what it does
+not measure. ``scripts/scan_shift_sim.py`` traces the eight chains in the final netlist and shifts a random
+pattern and both flushes through all of them in Verilator with test_mode and scan_en at 1.
+``scripts/four_state_sim.py`` starts the final netlist from all X in Icarus, holds both resets for 40 ns and
+fails if dma_tready, act_tready, out_tvalid or ring_out_valid is ever unknown in the 2 us after release.
+``scripts/check_floorplan.tcl`` holds the database to the frozen outline, the starting utilization, the macro
+places and orientations, the pin sides, the chains, the SLVT share, the fences, and, once routed, to signal
+metal on M2 to M7 only with every reserved M7 track left free. ``make signoff`` runs all four.
