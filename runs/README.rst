@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Its record is beside this table. Timing is at SS (0.63 V, 100 C) in
-``func`` with ideal clocks and wire parasitics estimated from placement. Paths through SRAM pins rest on the
+``func``, from the flow's own estimates at the stage reached: ideal clocks and placement parasitics up to
+placement, propagated clocks after the tree, global-route parasitics at global route. Hold is at FF. Paths through SRAM pins rest on the
 SRAMs' abstract, typical-only models, so those figures are estimates.
 
 .. list-table::
@@ -58,3 +59,23 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - not run
      - 31,418
      - `place-02.rst <place-02.rst>`_
+   * - cts-01
+     - 9e14ae6
+     - clock tree; global route failed after repair (GRT-0116)
+     - +10.2
+     - 0
+     - +6.9
+     - 0 before repair
+     - not run
+     - 31,418
+     - `cts-01.rst <cts-01.rst>`_
+   * - route-01
+     - 442e36e
+     - GDS, after two detailed-route iterations
+     - +1.1
+     - 0
+     - +1.2
+     - 0
+     - 2,983 router markers
+     - 31,418
+     - `route-01.rst <route-01.rst>`_
