@@ -54,6 +54,10 @@ size, goals                                pass: 79,597 synthesized cells
 gatesim, equiv, structure, crossings       pass
 placement, macros, grid, antenna           pass (the kit has no antenna rules)
 corners, parasitics                        pass
+power                                      pass
+sdc, constrained, exceptions               pass
+clocks                                     port-register skew passes; clock-pin slew at TT up to 98 ps on 67 pins
+lvs                                        142 shorts traced in the GDS; opens, ports and wells pass
 slack                                      func setup +0.4 ps at SS; hold -1.2 ps at FF (two SRAM address pins);
                                            shift hold -76 ps at SS on 196 endpoints
 electrical                                 31 slew violations at SS (worst 426 ps); 13 ports without a buffer
@@ -64,7 +68,11 @@ the shift constraints time both resets as data against clocks whose trees reach 
 flow repairs hold in ``func`` only, where those paths carry a hold false path. The next run repairs hold in
 ``shift`` as well, repairs slew after the last reroute, buffers the ports, and routes to the end.
 
-routing, drc, lvs, power, ir, clocks, sdc, constrained, exceptions and rtl had not finished, and are listed
+routing, drc, ir and rtl had not finished, and are listed
 as such in ``signoff/pending``. rtl had already failed on the clock-tree database of this run (365 of 7,651
 registers unmatched or differing, because synthesis recoded three state machines and merged duplicate
 registers), and its row says so.
+
+The project's own checks pass on the final netlist and database: the scan shift simulation (all eight chains,
+199 s), the four-state reset simulation (64 s), and the floorplan check, which now also sees 87,601 routed
+signal nets on M2 to M7 with every reserved M7 track free, and 2.0% SLVT (1,747 of 87,086 cells).
