@@ -57,7 +57,7 @@ corners, parasitics                        pass
 power                                      pass
 sdc, constrained, exceptions               pass
 clocks                                     port-register skew passes; clock-pin slew at TT up to 98 ps on 67 pins
-lvs                                        142 shorts traced in the GDS; opens, ports and wells pass
+lvs                                        142 shorts traced in the GDS; its other six items pass
 slack                                      func setup +0.4 ps at SS; hold -1.2 ps at FF (two SRAM address pins);
                                            shift hold -76 ps at SS on 196 endpoints
 electrical                                 31 slew violations at SS (worst 426 ps); 13 ports without a buffer
