@@ -54,7 +54,8 @@ size, goals                                pass: 79,597 synthesized cells
 gatesim, equiv, structure, crossings       pass
 placement, macros, grid, antenna           pass (the kit has no antenna rules)
 corners, parasitics                        pass
-power                                      pass
+power, ir                                  pass
+drc                                        81 markers in five M4, V4 and V5 rules on 69 of 345 windows
 sdc, constrained, exceptions               pass
 clocks                                     port-register skew passes; clock-pin slew at TT up to 98 ps on 67 pins
 lvs                                        142 shorts traced in the GDS; its other six items pass
@@ -68,7 +69,7 @@ the shift constraints time both resets as data against clocks whose trees reach 
 flow repairs hold in ``func`` only, where those paths carry a hold false path. The next run repairs hold in
 ``shift`` as well, repairs slew after the last reroute, buffers the ports, and routes to the end.
 
-routing, drc, ir and rtl had not finished, and are listed
+routing and rtl had not finished, and are listed
 as such in ``signoff/pending``. rtl had already failed on the clock-tree database of this run (365 of 7,651
 registers unmatched or differing, because synthesis recoded three state machines and merged duplicate
 registers), and its row says so.
