@@ -27,7 +27,8 @@ FLOORPLAN_INPUTS := $(HASHES)/scan flow/floorplan.tcl flow/macros.tcl flow/pins.
   flow/pdn.tcl flow/m7_reserve.tcl $(COMMON_TCL)
 GLOBAL_PLACE_INPUTS := $(HASHES)/floorplan flow/global_place.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 PLACE_INPUTS := $(HASHES)/global_place flow/place.tcl flow/stitch.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
-CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/corners.tcl \
+  constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
 
@@ -116,7 +117,8 @@ $(BUILD)/5_place.odb: $(HASHES)/place
 $(BUILD)/6_cts.odb: $(HASHES)/cts
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
-	@cat $(BUILD)/reports/cts_slack.txt
+	$(call run_stage,cts_shift,$(OPENROAD) -no_init -exit flow/cts_shift.tcl)
+	@cat $(BUILD)/reports/cts_slack.txt $(BUILD)/reports/cts_shift_slack.txt
 
 $(BUILD)/7_global_route.odb: $(HASHES)/global_route
 	$(call run_stage,global_route,$(OPENROAD) -no_init -exit flow/global_route.tcl)

@@ -203,8 +203,10 @@ starting utilization           47.5%
 
 The width is rounded up to whole sites and tracks and the height to whole row pairs. The outline is frozen with
 the RTL at this size: a die of 226.80 x 142.02 um with the core inset by 1.08 um on every side. The
-floorplan stage still derives it from the netlist, and the floorplan check fails if the result ever moves
-from the frozen outline.
+floorplan stage places this outline and still derives the size from the netlist for its report. The
+floorplan check fails if the outline ever moves, or if the netlist's starting utilization in it leaves the
+range from 47% to 48%. The netlist of route-02, whose synthesis keeps every RTL register and drops the
+assertion-only ones, gives 47.3%.
 
 All nine macros are 42 um tall with their pins on one long side (M4). Eight sit in one row against the north
 core edge: from the west, activation banks A0 to A3, then weight SRAMs W0 to W3. They are paired so that two

@@ -38,5 +38,28 @@ proc report_stage_timing {stage} {
   report_clock_skew > $reports/${stage}_skew.txt
   report_clock_min_period >> $reports/${stage}_skew.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+  report_clock_pin_slew $reports/${stage}_clock_slew.txt
   puts "$stage: [string map {\n {, }} [string trim [read [open $reports/${stage}_slack.txt]]]]"
+}
+
+# List the slowest register clock-pin transitions (the worst corner, the slow one), with how many pass 60 ps
+# (the TT limit of sign-off), so that the tree's leaves can be judged before routing
+proc report_clock_pin_slew {file} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > 60.0} {
+      incr over
+    }
+  }
+  set handle [open $file w]
+  puts $handle "clock pins [llength $slews], over 60 ps at the slow corner $over"
+  foreach entry [lrange $slews 0 19] {
+    puts $handle [format "%.1f %s" {*}$entry]
+  }
+  close $handle
 }

@@ -24,13 +24,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
-# Build both trees with LVT buffers, clustering the sinks of each leaf within a small diameter
+# Build both trees with LVT buffers, clustering the sinks of each leaf within a small diameter.
+# route-01's leaves of up to 26 sinks over 40 um gave clock-pin slews up to 98 ps at TT against the
+# limit of 60: the lower metals' resistance makes a leaf's slew grow with the square of its span,
+# so leaves are now held to 20 sinks within 25 um.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets -dont_use_dummy_load
 
-# Hang each SRAM on the ungated leaf of the core tree whose buffer is nearest its clock pin, so
-# that it is clocked with the registers around it
+# Buffer long clock wires. The ring clock's few registers lie far apart, and one of its leaves
+# spanned 128 um, which gave two register clock pins a slew of 98 ps at the slow corner.
+repair_clock_nets -max_wire_length 60
+
+# Hang each SRAM on a leaf buffer of its own, driven from the same net as the ungated leaf of the
+# core tree whose buffer is nearest its clock pin, so that it is clocked with the registers around
+# it. route-01 hung the SRAMs on that leaf's net itself: the pin and its wire slowed the leaf's
+# registers' clock slew to 136 ps at the slow corner and the SRAMs' own to 172 ps.
 
 # Return the port at the root of a clock net, through buffers only
 proc buffered_root {net} {
@@ -80,9 +89,18 @@ proc leaf_nets {port} {
   return $leaves
 }
 
+set leaves_by_root [dict create]
+foreach entry $sram_clocks {
+  set root_name [lindex $entry 1]
+  if {![dict exists $leaves_by_root $root_name]} {
+    dict set leaves_by_root $root_name [leaf_nets $root_name]
+  }
+}
+
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry inst root_name
-  set leaves [leaf_nets $root_name]
+  set leaves [dict get $leaves_by_root $root_name]
   set pin [$inst findITerm clk]
   set pin_x [[$pin getBBox] xCenter]
   set pin_y [[$pin getBBox] yCenter]
@@ -96,8 +114,23 @@ foreach entry $sram_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "cts: [$inst getName] clocked from [$best getName], [format %.1f [microns $best_distance]] um from its pin"
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name clkbuf_sram_$sram_index
+  incr sram_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {$pin_x - [dbu 4.0]}] [expr {$pin_y - $pin_y % [dbu $height_grid]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts "cts: [$inst getName] clocked by $name from [$parent getName], beside [$best getName], [format %.1f [microns $best_distance]] um from its pin"
 }
 
 # Save the tree for a fresh session to time and repair. Reading the constraints again in this

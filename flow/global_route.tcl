@@ -11,7 +11,13 @@ set_tree_parasitics
 
 # Keep clock wires off M2 and M3, where the cell pins crowd them
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.3
+# Leave the detailed router room on the pin layers. route-01 routed globally at a flat 0.3, used
+# 27% of the resources, and left the detailed router 19,732 markers after its first iteration and
+# 2,983 after its second (75 minutes at 14 threads), most of them end-of-line and spacing rules on
+# the lower layers. M2 and M3 carry the cells' pin access, so the global route keeps off them.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.5
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.3
 set reports $build/reports
 
 # Route with the congestion report kept for the layout review
@@ -39,6 +45,17 @@ global_connect
 # left overflow that a full route with its extra iterations clears.
 grt::clear_route_guides
 global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_repair_congestion.rpt -verbose
+
+# Repair slew and capacitance on the final routes. route-01 repaired them before setup and hold
+# repair and the full reroute, and 17 pins broke the 320 ps limit after it.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+join_fences
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
 
 estimate_parasitics -global_routing
 report_stage_timing global_route

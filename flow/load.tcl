@@ -88,7 +88,11 @@ proc join_fences {} {
       }
     }
     if {$joined eq ""} {
+      # Clamp to the core first: a port buffer starts on its pin, outside the rows
       lassign [$inst getLocation] x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
       dict for {fence pattern} $fences {
         set box [lindex [[$block findRegion $fence] getBoundaries] 0]
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {

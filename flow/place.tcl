@@ -16,6 +16,10 @@ estimate_parasitics -placement
 # meanwhile, because the resizer leaves a constant net unbuffered and scan_en reaches every flop.
 set_repair_dont_use 0
 unset_case_analysis [get_ports scan_en]
+
+# Give every data port a buffer of its own beside its pin, so that no port drives logic or a long
+# wire directly (the clock ports get their trees instead)
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 join_fences

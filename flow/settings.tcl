@@ -1,6 +1,8 @@
 # Flow settings
 
-# Floorplan
+# Floorplan. The outline was frozen with the RTL, from the netlist's area at the starting
+# utilization and aspect ratio below; the stage still derives that size and reports it.
+set frozen_die {0.0 0.0 226.8 142.02}
 set target_utilization 0.48
 set aspect_ratio 1.6
 set core_margin 1.08

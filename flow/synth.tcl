@@ -43,8 +43,26 @@ setattr -mod -set keep_hierarchy 1 spe_acc_bank* spe_lane*
 # Keep the synchronizers too, so that their flops carry the instance path and stay out of scan
 setattr -mod -set keep_hierarchy 1 spe_sync2* spe_reset_sync*
 
-# Map to generic gates without ABC and without the full-adder map, whose ripple chains are slow in ASAP7
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# Remove dead logic across the kept module boundaries before any register can merge. The lane
+# stamps and the cycle count feed only the RTL's latency assertion, which synthesis ignores, but
+# they pass through the lanes' and banks' ports; opt_hier cuts the unused ports, so that each
+# round frees one more stage of them.
+yosys proc
+flatten
+opt_expr
+opt_clean
+for {set round 0} {$round < 6} {incr round} {
+  opt_hier
+  opt_clean
+}
+
+# Keep every register of the RTL as a flop of its own: equal registers (the two requantizers'
+# parameter pipelines) are not merged, so that each RTL register has its partner in the netlist
+setattr -set keep 1 t:$*dff* t:$*dlatch*
+
+# Map to generic gates without ABC and without the full-adder map, whose ripple chains are slow in
+# ASAP7. State machines keep the RTL's encoding (-nofsm).
+synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Name every flop after the register that it drives, before mapping
