@@ -1,6 +1,11 @@
 # olbia_spe implementation flow
 
+# A stage of several sessions leaves no half-made database behind. A detailed route that ends
+# with markers is kept for the sign-off run to show.
+.DELETE_ON_ERROR:
+
 BUILD ?= build/flow
+.PRECIOUS: $(BUILD)/8_route.odb
 PYTHON ?= python3
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -31,12 +36,14 @@ CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tc
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
+ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_shift.tcl flow/corners.tcl \
+  constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 
 # Detailed routing iterations: 64 for a clean route; a first pass can stop sooner with markers left
 DETAIL_ROUTE_ITERATIONS ?= 64
 export DETAIL_ROUTE_ITERATIONS
 
-.PHONY: all synth scan floorplan global_place place cts global_route detail_route check-floorplan ci-flow \
+.PHONY: all synth scan floorplan global_place place cts global_route detail_route eco check-floorplan ci-flow \
   clean-flow FORCE
 
 all: gds views
@@ -49,6 +56,7 @@ place: $(BUILD)/5_place.odb
 cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_global_route.odb
 detail_route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 
 # Record a stage's input content; the file is rewritten only when that content changes, so each
 # stage reruns on a change of content and never on a fresh checkout's dates alone
@@ -86,6 +94,8 @@ $(HASHES)/global_route: $(GLOBAL_ROUTE_INPUTS) FORCE
 $(HASHES)/detail_route: $(DETAIL_ROUTE_INPUTS) FORCE
 	$(record_inputs)
 $(HASHES)/detail_route: private STAGE_SETTINGS = iterations $(DETAIL_ROUTE_ITERATIONS)
+$(HASHES)/eco: $(ECO_INPUTS) FORCE
+	$(record_inputs)
 
 # Build the stage before first; its inputs reach the next stage through its hash file
 $(HASHES)/floorplan: | $(BUILD)/2_scan.odb
@@ -94,6 +104,7 @@ $(HASHES)/place: | $(BUILD)/4_global_place.odb
 $(HASHES)/cts: | $(BUILD)/5_place.odb
 $(HASHES)/global_route: | $(BUILD)/6_cts.odb
 $(HASHES)/detail_route: | $(BUILD)/7_global_route.odb
+$(HASHES)/eco: | $(BUILD)/8_route.odb
 
 $(BUILD)/1_synth.v: $(HASHES)/synth
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
@@ -127,11 +138,17 @@ $(BUILD)/7_global_route.odb: $(HASHES)/global_route
 $(BUILD)/8_route.odb: $(HASHES)/detail_route
 	$(call run_stage,detail_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
+# Post-route repair on extracted wires, one session a mode
+$(BUILD)/8_eco.odb: $(HASHES)/eco
+	$(call run_stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco_shift,$(OPENROAD) -no_init -exit flow/eco_shift.tcl)
+	@cat $(BUILD)/reports/eco_slack.txt $(BUILD)/reports/eco_shift_slack.txt
+
 
 # Final stage, GDS and hand-off views
 
 VIEWS := $(dir $(BUILD))views
-FINAL_INPUTS := $(HASHES)/detail_route flow/final.tcl $(COMMON_TCL)
+FINAL_INPUTS := $(HASHES)/eco flow/final.tcl $(COMMON_TCL)
 GDS_INPUTS := $(HASHES)/final flow/gds.sh flow/platform.tcl
 VIEWS_INPUTS := $(HASHES)/final flow/views.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 
@@ -148,7 +165,7 @@ $(HASHES)/gds: $(GDS_INPUTS) FORCE
 $(HASHES)/views: $(VIEWS_INPUTS) FORCE
 	$(record_inputs)
 
-$(HASHES)/final: | $(BUILD)/8_route.odb
+$(HASHES)/final: | $(BUILD)/8_eco.odb
 $(HASHES)/gds: | $(BUILD)/9_final.odb
 $(HASHES)/views: | $(BUILD)/9_final.odb
 

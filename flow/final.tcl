@@ -1,7 +1,7 @@
 # Fill and final netlist
 source [file join [file dirname [info script]] load.tcl]
 
-set routed $build/8_route.odb
+set routed $build/8_eco.odb
 if {![file exists $routed]} {
   error "final: no routed database $routed"
 }

@@ -63,7 +63,7 @@ foreach swap $swaps {
   lassign $swap name scan_name
   if {$count % $group_size == 0} {
     set group [expr {$count / $group_size}]
-    set tie_net [odb::dbNet_create $block scan_tie_$group]
+    set tie_net [odb::dbNet_create $block scan_tie_${group}_net]
     set tie [odb::dbInst_create $block $tie_master scan_tie_$group]
     [$tie findITerm L] connect $tie_net
   }

@@ -56,6 +56,10 @@ for {set round 0} {$round < 6} {incr round} {
   opt_clean
 }
 
+# Map the RTL's register arrays to flops first, so that they are kept too
+memory -nordff
+opt_clean
+
 # Keep every register of the RTL as a flop of its own: equal registers (the two requantizers'
 # parameter pipelines) are not merged, so that each RTL register has its partner in the netlist
 setattr -set keep 1 t:$*dff* t:$*dlatch*
@@ -80,6 +84,10 @@ puts $handle "set_load 3.898"
 close $handle
 abc -script [file join [file dirname [info script]] abc_delay.script] {*}$liberty_args {*}$dont_use_args \
   -D $clock_period_ps -constr $constraints
+
+# Release the flops and remove those that mapping left without a load
+setattr -unset keep
+opt_clean -purge
 
 # Tidy the netlist
 setundef -zero
