@@ -46,11 +46,18 @@ global_connect
 grt::clear_route_guides
 global_route -congestion_iterations 50 -congestion_report_file $reports/global_route_repair_congestion.rpt -verbose
 
-# Repair slew and capacitance on the final routes. route-01 repaired them before setup and hold
-# repair and the full reroute, and 17 pins broke the 320 ps limit after it.
+# Repair again on the final routes. route-01 repaired slew only before setup and hold repair and
+# the full reroute, and 17 pins broke the 320 ps limit after it. In route-02 the full reroute
+# undid the setup repair (+5.0 ps before it, -159.8 ps after), on paths from drain_clear into the
+# accumulator banks.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 join_fences
 detailed_placement
 global_route -end_incremental

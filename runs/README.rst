@@ -79,3 +79,23 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - 2,983 router markers
      - 31,418
      - `route-01.rst <route-01.rst>`_
+   * - layers-01
+     - 5aae1d4
+     - global route and two detailed-route iterations on route-01's database
+     - --
+     - --
+     - --
+     - 0
+     - 1,972 router markers
+     - 31,418
+     - `layers-01.rst <layers-01.rst>`_
+   * - route-02
+     - 5aae1d4
+     - global route; the full reroute undid the setup repair
+     - -159.8
+     - -142,540
+     - -6.0
+     - 0
+     - not run
+     - 31,418
+     - `route-02.rst <route-02.rst>`_
