@@ -99,3 +99,13 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - not run
      - 31,418
      - `route-02.rst <route-02.rst>`_
+   * - place-03
+     - e670c68
+     - placement with timing repair
+     - +10.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,418
+     - `place-03.rst <place-03.rst>`_
