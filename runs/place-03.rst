@@ -18,5 +18,7 @@ TNS                         0               0
 ==========================  ==============  ==============
 
 The floorplan and scan check passes, and so do the flow's gates on the floorplan and global placement and
-signoff's early run (lock, placement, exceptions, constrained, sdc) on the placed database. The clock tree of
-this netlist was started in the same session; the stages after it have not run.
+signoff's early run (lock, placement, exceptions, constrained, sdc) on the placed database. The clock-tree stage of
+this netlist then finished with setup +10.2 ps at SS, hold +21.8 ps at SS and +10.0 ps at FF in func, shift
+hold +22.5 and +12.0 ps, and no register clock pin over 60 ps at the slow corner (``cts_slack.txt``,
+``cts_shift_slack.txt``, ``cts_clock_slew.txt``). Global routing and the later stages have not run.

@@ -58,6 +58,7 @@ Not run
 -------
 
 Detailed route, fill, GDS, views and the sign-off run were not started on this database, since its setup
-slack rules out a closing result. Its detailed routability was measured separately: see layers-01 for the
-layer adjustments on route-01's database. The clock-tree repair (37 minutes) and the global route (53 minutes)
+slack rules out a closing result. Two detailed-route iterations were run on it apart from the flow (10
+threads): 16,499 markers after the first and 2,058 after the second, 888 of them on nets inside the
+accumulator banks. layers-01 measured the same layer adjustments on route-01's database. The clock-tree repair (37 minutes) and the global route (53 minutes)
 took longer than route-01's (26 and 34 minutes), while other runs shared the machine.
