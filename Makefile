@@ -36,7 +36,7 @@ CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tc
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
-ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_shift.tcl flow/corners.tcl \
+ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_vt.tcl flow/eco_cells.tcl flow/eco_shift.tcl flow/corners.tcl \
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 
 # Detailed routing iterations: 64 for a clean route; a first pass can stop sooner with markers left

@@ -58,11 +58,14 @@ if [ $status -ne 0 ] || [ ! -s "$gds" ]; then
 fi
 
 # Stop on any reader warning, such as a missing LEF or via, and on empty cells other than the SRAMs.
-# Two warnings pass: the DEF's 1000 units per micron against the platform's 4000 is only a scale,
-# and the reserved M7 tracks are routing blockages, which are not drawn.
+# Three warnings pass: the DEF's 1000 units per micron against the platform's 4000 is only a scale,
+# the reserved M7 tracks are routing blockages, which are not drawn, and a wire whose first or last
+# segment is shorter than its half width is drawn joined into one shape, with the same outline.
+# The sign-off run's DRC and LVS read the stream that results.
 problems=$(grep -iE 'warning|error' "$log" | grep -v "LEF Cell 'fakeram" | grep -v 'GDS_ALLOW_EMPTY' \
   | grep -v 'DEF UNITS is 1000 and corresponds to a DBU of 0.001, but reader DBU is set to 0.00025' \
-  | grep -v "purpose 'BLK' - layer is ignored" || true)
+  | grep -v "purpose 'BLK' - layer is ignored" \
+  | grep -v 'Joining path (or parts of it) because of short-edged begin or end segments' || true)
 if [ -n "$problems" ]; then
   head -20 <<< "$problems" >&2
   echo "gds: FAILED on the warnings above, see $log" >&2

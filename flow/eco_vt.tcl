@@ -1,0 +1,116 @@
+# Post-route ECO by threshold swaps, sourced by eco.tcl with the routed block, its mode, both
+# corners and the extracted wires loaded. An LVT cell and its SLVT twin share footprint and pins,
+# so a swap changes no wire. The repair:
+#   func: each driver of a pin over the slew limit at SS goes to SLVT, as long as hold at FF
+#         stays met; setup is repaired by threshold swaps alone if it misses.
+#   shift: nothing is changed; hold is reported.
+# Any miss that needs a new cell is left in the report for the sign-off run to show.
+
+# The SLVT twin of an LVT master, or an empty string
+proc slvt_twin {master_name} {
+  if {![string match *_ASAP7_75t_L $master_name]} {
+    return ""
+  }
+  set twin [string range $master_name 0 end-1]SL
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# The pins over a limit in a report_check_types listing
+proc violating_pins {file} {
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      close $handle
+      error "eco: unparsed line in $file: $line"
+    }
+  }
+  close $handle
+  return $pins
+}
+
+set swapped {}
+set kept_for_hold {}
+if {$eco_mode eq "func"} {
+  set_repair_dont_use 1
+  for {set round 1} {$round <= 3} {incr round} {
+    set file $reports/${stage}_slew_round$round.txt
+    report_check_types -max_slew -violators > $file
+    set pins [violating_pins $file]
+    if {[llength $pins] == 0} {
+      break
+    }
+    set drivers [dict create]
+    foreach pin $pins {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      set twin [slvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set hold_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+      if {$hold_after < 0.0 && $hold_after < $hold_before} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend kept_for_hold $name
+        continue
+      }
+      lappend swapped "$name $master $twin"
+      incr count
+    }
+    puts "eco: round $round, [llength $pins] pins over the slew limit, $count drivers swapped to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.0} {
+    repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -skip_buffer_removal -skip_size_down
+  }
+}
+
+# Every change must keep the footprint: compare each cell with the routed database's master
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco: $name was added, which this repair must not do"
+  }
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[string range $before 0 [string last _ $before]] ne [string range $after 0 [string last _ $after]]} {
+      error "eco: $name went from $before to $after, another footprint"
+    }
+    incr resized
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  error "eco: the cell count changed"
+}
+
+set handle [open $reports/${stage}_changes.txt w]
+puts $handle "cells_added 0"
+puts $handle "cells_threshold_swapped $resized"
+puts $handle "drivers_kept_for_hold [llength $kept_for_hold]"
+foreach entry $swapped {
+  puts $handle "swap $entry"
+}
+close $handle
+puts "$stage: $resized cells swapped in threshold, no cell added, no net routed again"
+
+report_stage_timing $stage
+write_db $build/8_eco.odb
+puts "$stage: wrote 8_eco.odb in [expr {[clock seconds] - $started}] s"
