@@ -36,7 +36,7 @@ CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tc
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
-ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_vt.tcl flow/eco_cells.tcl flow/eco_shift.tcl flow/corners.tcl \
+ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_cells.tcl flow/eco_shift.tcl flow/corners.tcl \
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 
 # Detailed routing iterations: 64 for a clean route; a first pass can stop sooner with markers left
@@ -141,6 +141,7 @@ $(BUILD)/8_route.odb: $(HASHES)/detail_route
 # Post-route repair on extracted wires, one session a mode
 $(BUILD)/8_eco.odb: $(HASHES)/eco
 	$(call run_stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco_apply,$(OPENROAD) -no_init -exit flow/eco_apply.tcl)
 	$(call run_stage,eco_shift,$(OPENROAD) -no_init -exit flow/eco_shift.tcl)
 	@cat $(BUILD)/reports/eco_slack.txt $(BUILD)/reports/eco_shift_slack.txt
 
@@ -149,7 +150,7 @@ $(BUILD)/8_eco.odb: $(HASHES)/eco
 
 VIEWS := $(dir $(BUILD))views
 FINAL_INPUTS := $(HASHES)/eco flow/final.tcl $(COMMON_TCL)
-GDS_INPUTS := $(HASHES)/final flow/gds.sh flow/platform.tcl
+GDS_INPUTS := $(HASHES)/final flow/gds.sh flow/def_stream_ends.py flow/platform.tcl
 VIEWS_INPUTS := $(HASHES)/final flow/views.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 
 .PHONY: final gds views

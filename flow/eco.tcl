@@ -69,7 +69,8 @@ foreach net [$block getNets] {
 # With eco_add_cells 0 the repair keeps every cell's footprint and pins (eco_vt.tcl), so that no
 # net is routed again. Inserting buffers needs a detailed route of the changed nets, and on
 # route-03's database that route did not keep the existing wires: its first iteration reached
-# 996,473 markers after 30% of the die and was stopped. The cause is not found yet.
+# 996,473 markers after 30% of the die and was stopped. The cause is not found yet; that session
+# had extracted the wires first, which drops the router's patch wires from the database.
 set eco_add_cells 0
 if {$eco_add_cells} {
   source [file join [file dirname [info script]] eco_cells.tcl]

@@ -5,6 +5,9 @@
 #         stays met; setup is repaired by threshold swaps alone if it misses.
 #   shift: nothing is changed; hold is reported.
 # Any miss that needs a new cell is left in the report for the sign-off run to show.
+# This session has extracted the wires, and extract_parasitics drops the router's patch wires from
+# the database, so it writes no database: the func mode writes its swaps to eco_swaps.txt, and
+# eco_apply.tcl makes them on the routed database in a session of its own.
 
 # The SLVT twin of an LVT master, or an empty string
 proc slvt_twin {master_name} {
@@ -111,6 +114,12 @@ foreach entry $swapped {
 close $handle
 puts "$stage: $resized cells swapped in threshold, no cell added, no net routed again"
 
+if {$eco_mode eq "func"} {
+  set handle [open $reports/eco_swaps.txt w]
+  foreach entry $swapped {
+    puts $handle $entry
+  }
+  close $handle
+}
 report_stage_timing $stage
-write_db $build/8_eco.odb
-puts "$stage: wrote 8_eco.odb in [expr {[clock seconds] - $started}] s"
+puts "$stage: done in [expr {[clock seconds] - $started}] s, swaps written for eco_apply.tcl"

@@ -37,6 +37,11 @@ echo "gds: streaming $top from $def with ${#lefs[@]} LEF files"
   --lef-files "${lefs[@]}" \
   --reference-dir "$(dirname "$def")"
 
+# Stream a copy of the DEF without the router's short route ends, which KLayout would draw shorter
+# than the database holds them (def_stream_ends.py). The checks below compare with the DEF itself.
+stream_def=$build/9_final_stream.def
+"$PYTHON_EXE" "$flow_dir/def_stream_ends.py" "$def" "$stream_def"
+
 # Merge the cell layouts into the DEF. The SRAMs have no layout and stay empty cells. A GDS that
 # fails a check below is removed, so that make does not take it for a finished one.
 rm -f "$gds"
@@ -44,7 +49,7 @@ trap '[ $? -eq 0 ] || rm -f "$gds"' EXIT
 status=0
 GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
   -rd design_name=$top \
-  -rd in_def="$def" \
+  -rd in_def="$stream_def" \
   -rd in_files="${cell_gds[*]}" \
   -rd seal_file= \
   -rd out_file="$gds" \
@@ -58,14 +63,11 @@ if [ $status -ne 0 ] || [ ! -s "$gds" ]; then
 fi
 
 # Stop on any reader warning, such as a missing LEF or via, and on empty cells other than the SRAMs.
-# Three warnings pass: the DEF's 1000 units per micron against the platform's 4000 is only a scale,
-# the reserved M7 tracks are routing blockages, which are not drawn, and a wire whose first or last
-# segment is shorter than its half width is drawn joined into one shape, with the same outline.
-# The sign-off run's DRC and LVS read the stream that results.
+# Two warnings pass: the DEF's 1000 units per micron against the platform's 4000 is only a scale,
+# and the reserved M7 tracks are routing blockages, which are not drawn.
 problems=$(grep -iE 'warning|error' "$log" | grep -v "LEF Cell 'fakeram" | grep -v 'GDS_ALLOW_EMPTY' \
   | grep -v 'DEF UNITS is 1000 and corresponds to a DBU of 0.001, but reader DBU is set to 0.00025' \
-  | grep -v "purpose 'BLK' - layer is ignored" \
-  | grep -v 'Joining path (or parts of it) because of short-edged begin or end segments' || true)
+  | grep -v "purpose 'BLK' - layer is ignored" || true)
 if [ -n "$problems" ]; then
   head -20 <<< "$problems" >&2
   echo "gds: FAILED on the warnings above, see $log" >&2
@@ -73,12 +75,20 @@ if [ -n "$problems" ]; then
 fi
 
 # Compare the stream with the DEF: every component and every via is an instance in the top cell
-"$PYTHON_EXE" - "$def" "$gds" $top <<'EOF'
-import re
+"$PYTHON_EXE" - "$def" "$gds" $top "${lefs[@]}" <<'EOF'
 import sys
 import klayout.db as kdb
 
-def_path, gds_path, top_name = sys.argv[1:]
+# Via names are those of the LEF files and of the DEF's VIAS section. A route names a via after a
+# point, and a stack of vias at one point is written as names in a row, on one line or the next.
+def_path, gds_path, top_name = sys.argv[1:4]
+via_names = set()
+for lef_path in sys.argv[4:]:
+    with open(lef_path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                via_names.add(words[1])
 components = 0
 vias = 0
 section = None
@@ -87,14 +97,18 @@ with open(def_path) as handle:
         words = line.split()
         if not words:
             continue
-        if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS") and len(words) > 1:
+        if words[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "VIAS") and len(words) > 1:
             section = words[0]
         elif words[0] == "END" and words[1:2] == [section]:
             section = None
+        elif section == "VIAS" and words[0] == "-":
+            via_names.add(words[1])
         elif section == "COMPONENTS" and words[0] == "-":
             components += 1
-        elif section in ("NETS", "SPECIALNETS"):
-            vias += sum(1 for name in re.findall(r"\)\s+([A-Za-z_][^\s;()]*)", line) if name != "RECT")
+        elif section in ("NETS", "SPECIALNETS") and words[0] != "-":
+            vias += sum(1 for word in words if word.rstrip(";") in via_names)
+if not via_names:
+    sys.exit("gds: FAILED: no via names read from the LEF files and the DEF")
 
 layout = kdb.Layout()
 layout.read(gds_path)
