@@ -40,7 +40,7 @@ echo "gds: streaming $top from $def with ${#lefs[@]} LEF files"
 # Stream a copy of the DEF without the router's short route ends, which KLayout would draw shorter
 # than the database holds them (def_stream_ends.py). The checks below compare with the DEF itself.
 stream_def=$build/9_final_stream.def
-"$PYTHON_EXE" "$flow_dir/def_stream_ends.py" "$def" "$stream_def"
+"$PYTHON_EXE" "$flow_dir/def_stream_ends.py" "$def" "$stream_def" "${lefs[0]}"
 
 # Merge the cell layouts into the DEF. The SRAMs have no layout and stay empty cells. A GDS that
 # fails a check below is removed, so that make does not take it for a finished one.
