@@ -109,3 +109,13 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - not run
      - 31,418
      - `place-03.rst <place-03.rst>`_
+   * - route-03
+     - e670c68 to this record's commit
+     - GDS, clean detailed route; signoff passes all but hold (slack)
+     - +20.1
+     - 0
+     - +3.1 (sign-off -3.3)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 31,418
+     - `route-03.rst <route-03.rst>`_
