@@ -63,3 +63,67 @@ proc report_clock_pin_slew {file} {
   }
   close $handle
 }
+
+# Flow-only hold margins on the two kinds of path that lost more hold between the clock-tree
+# estimate and the extracted, routed block than the stage margins cover (route-03):
+# - func: registers that capture an input port. Their budgets count from the mean clock arrival,
+#   and routing moved it: ring_in_data[1] into u_control.access_write_data[1] was +10.0 ps at FF
+#   after global route and -3.3 ps in sign-off.
+# - shift: paths between ring_clk and clk, which shift times together although the two trees are
+#   built apart. The routed clk tree grew about 30 ps more than ring_clk's: the acknowledge
+#   synchronizer was +12.0 ps at FF after the tree and -17.6 ps extracted.
+# Each raises the hold uncertainty that repair sees on those paths alone (a register clock pin's
+# uncertainty, or an inter-clock one), so it is tighter than the sign-off constraints, never looser.
+# The sign-off SDC is not changed.
+set port_hold_margin 12.0
+set crossing_hold_margin 35.0
+set sdc_hold_uncertainty 8.0
+
+proc port_capture_clock_pins {} {
+  set ports [get_ports {dma_t* act_t* out_tready ring_in_*}]
+  set pins {}
+  set path_ends [find_timing_paths -from $ports -path_delay min -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path_end $path_ends {
+    set inst [[$path_end pin] instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc set_flow_hold_margins {mode} {
+  global port_hold_margin crossing_hold_margin sdc_hold_uncertainty
+  if {$mode eq "func"} {
+    set pins [port_capture_clock_pins]
+    if {[llength $pins] == 0} {
+      error "flow hold margins: no register captures an input port"
+    }
+    set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $port_hold_margin}] $pins
+    set ::flow_margin_pins $pins
+    puts "flow hold margins: +$port_hold_margin ps on [llength $pins] registers that capture input ports"
+  } elseif {$mode eq "shift"} {
+    set value [expr {$sdc_hold_uncertainty + $crossing_hold_margin}]
+    set_clock_uncertainty -hold $value -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_clock_uncertainty -hold $value -from [get_clocks clk] -to [get_clocks ring_clk]
+    puts "flow hold margins: +$crossing_hold_margin ps between ring_clk and clk"
+  } else {
+    error "flow hold margins: unknown mode $mode"
+  }
+}
+
+# Take the margins off again, so that each stage reports its slack against the sign-off constraints
+proc unset_flow_hold_margins {mode} {
+  if {$mode eq "func"} {
+    unset_clock_uncertainty -hold $::flow_margin_pins
+  } else {
+    unset_clock_uncertainty -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  }
+  puts "flow hold margins: $mode margins removed"
+}

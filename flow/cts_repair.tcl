@@ -17,6 +17,7 @@ report_stage_timing cts_built
 
 # Repair setup at the slow corner, then hold at both, with margin for the extracted wires
 set_repair_dont_use 1
+set_flow_hold_margins func
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 12
 
@@ -25,6 +26,7 @@ repair_timing -hold -hold_margin 12
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 12
 set_case_analysis 0 [get_ports scan_en]
+unset_flow_hold_margins func
 
 # Legalize the repair cells
 join_fences

@@ -18,9 +18,12 @@ set_tree_parasitics
 estimate_parasitics -placement
 report_stage_timing cts_shift_built
 
-# Hold at both corners, with the margin of the functional repair. Shift setup (10 ns) cannot bind.
+# Hold at both corners, with the margin of the functional repair and the flow's margin between
+# the clocks (corners.tcl). Shift setup (10 ns) cannot bind.
 set_repair_dont_use 1
+set_flow_hold_margins shift
 repair_timing -hold -hold_margin 12
+unset_flow_hold_margins shift
 
 join_fences
 detailed_placement

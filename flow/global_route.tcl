@@ -28,6 +28,7 @@ report_stage_timing global_route_start
 
 # Repair slew and capacitance, then setup and hold, on the routed estimate
 set_repair_dont_use 1
+set_flow_hold_margins func
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -64,6 +65,7 @@ global_route -end_incremental
 check_placement -verbose
 global_connect
 
+unset_flow_hold_margins func
 estimate_parasitics -global_routing
 report_stage_timing global_route
 write_db $build/7_global_route.odb
