@@ -36,7 +36,8 @@ CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tc
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
-ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_cells.tcl flow/eco_shift.tcl flow/corners.tcl \
+ECO_INPUTS := $(HASHES)/detail_route flow/eco.tcl flow/eco_vt.tcl flow/eco_hold_plan.tcl flow/eco_apply.tcl flow/eco_shift.tcl \
+  flow/eco_hold.tcl flow/eco_check.tcl flow/corners.tcl \
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 
 # Detailed routing iterations: 64 for a clean route; a first pass can stop sooner with markers left
@@ -143,7 +144,10 @@ $(BUILD)/8_eco.odb: $(HASHES)/eco
 	$(call run_stage,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 	$(call run_stage,eco_apply,$(OPENROAD) -no_init -exit flow/eco_apply.tcl)
 	$(call run_stage,eco_shift,$(OPENROAD) -no_init -exit flow/eco_shift.tcl)
-	@cat $(BUILD)/reports/eco_slack.txt $(BUILD)/reports/eco_shift_slack.txt
+	$(call run_stage,eco_hold,$(OPENROAD) -no_init -exit flow/eco_hold.tcl)
+	$(call run_stage,eco_check_func,ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco_check.tcl)
+	$(call run_stage,eco_check_shift,ECO_MODE=shift $(OPENROAD) -no_init -exit flow/eco_check.tcl)
+	@cat $(BUILD)/reports/eco_final_func_slack.txt $(BUILD)/reports/eco_final_shift_slack.txt
 
 
 # Final stage, GDS and hand-off views

@@ -4,7 +4,7 @@
 #   func: each driver of a pin over the slew limit at SS goes to SLVT, as long as hold at FF
 #         stays met; setup is repaired by threshold swaps alone if it misses.
 #   shift: nothing is changed; hold is reported.
-# Any miss that needs a new cell is left in the report for the sign-off run to show.
+# Hold misses, which need a new cell, are planned next in eco_hold_plan.tcl.
 # This session has extracted the wires, and extract_parasitics drops the router's patch wires from
 # the database, so it writes no database: the func mode writes its swaps to eco_swaps.txt, and
 # eco_apply.tcl makes them on the routed database in a session of its own.
