@@ -119,3 +119,13 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - 0 router markers; DRC and LVS pass
      - 31,418
      - `route-03.rst <route-03.rst>`_
+   * - bench-02
+     - b51053a
+     - mutants; the survivor is equivalent
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-02.rst <bench-02.rst>`_
