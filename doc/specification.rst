@@ -165,6 +165,25 @@ The tree is timed in a fresh session with the port budgets moved onto the propag
 setup at SS, for hold at SS and FF, and once more for hold with scan_en free so that every shift path is
 covered.
 
+Hold is repaired with 12 ps of margin after the tree and 10 ps after global routing. Two kinds of path lost
+more than that on the way to the extracted layout in route-03, so repair gives them extra hold uncertainty
+that the sign-off constraints do not carry:
+
+====================================================  ==========  =============================================
+Paths                                                 Extra       Loss seen in route-03
+====================================================  ==========  =============================================
+Registers that capture an input port (func)           12 ps       13.3 ps (+10.0 after global route, -3.3 at
+                                                                  sign-off, ring_in_data[1])
+Between ring_clk and clk (shift, tree stage)          35 ps       29.6 ps (+12.0 after the tree, -17.6
+                                                                  extracted, acknowledge synchronizer)
+====================================================  ==========  =============================================
+
+The second loss comes from the two trees, which are built apart because the clocks are asynchronous in
+``func``, while ``shift`` drives both from one tester clock. After detailed routing the ECO extracts the
+layout in each mode, swaps drivers of slew misses to SLVT, and plans a BUFx2 on every endpoint under 10 ps
+of hold at FF. The buffers are inserted, legalized and routed on the database that was never extracted,
+because extraction drops the router's patch wires.
+
 Size
 ----
 
