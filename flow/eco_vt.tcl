@@ -78,9 +78,56 @@ if {$eco_mode eq "func"} {
       break
     }
   }
-  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.0} {
-    repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
-      -skip_buffer_removal -skip_size_down
+
+  # Swap the data cells of each failing setup path to SLVT, from the endpoint back, until it meets. This
+  # is done by hand because repair_timing's threshold swap on a database read from disk stops
+  # OpenROAD 26Q2 with a segmentation fault in the global router's callback.
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1 -scenes slow] {
+    lappend endpoints [get_full_name [$path_end pin]]
+  }
+  foreach endpoint $endpoints {
+    set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -scenes slow] 0]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} {
+        continue
+      }
+      lappend cells [$db_pin getInst]
+
+      # Stop at the launching register, since the clock tree lies behind it
+      if {[[[$db_pin getInst] getMaster] isSequential]} {
+        break
+      }
+    }
+    set count 0
+    foreach inst $cells {
+      set slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to [get_pins $endpoint] -scenes slow] 0] slack]]
+      if {$slack >= 0.0} {
+        break
+      }
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set twin [slvt_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      set hold_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+      if {$hold_after < 0.0 && $hold_after < $hold_before} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend kept_for_hold $name
+        continue
+      }
+      lappend swapped "$name $master $twin"
+      incr count
+    }
+    puts "eco: setup at $endpoint, $count cells swapped to SLVT"
   }
 }
 
