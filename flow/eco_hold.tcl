@@ -29,6 +29,16 @@ if {[llength $plan] == 0} {
   return
 }
 
+# Leave the planned buffers out for now. On route-04's database the detailed route of 290 buffers
+# kept the existing wires (488 markers after the first iteration, against 996,473 in route-03), but
+# each iteration swept the whole die in 15 minutes. After 208 markers it stopped with DRT-1231 on a
+# scan-enable pin, and the retry without that net's wires restarted at 706 markers.
+set insert_hold_buffers 0
+if {!$insert_hold_buffers} {
+  puts "eco_hold: [llength $plan] hold buffers planned and not inserted, 8_eco.odb kept as eco_apply.tcl wrote it"
+  return
+}
+
 # Load the database that eco_apply.tcl wrote. No session that writes it may extract.
 read_db $build/8_eco.odb
 set block [ord::get_db_block]
