@@ -26,7 +26,7 @@ foreach mode {func shift} {
 }
 if {[llength $plan] == 0} {
   puts "eco_hold: no hold buffer planned, 8_eco.odb kept as eco_apply.tcl wrote it"
-  return
+  exit 0
 }
 
 # Leave the planned buffers out for now. On route-04's database the detailed route of 290 buffers
@@ -36,7 +36,7 @@ if {[llength $plan] == 0} {
 set insert_hold_buffers 0
 if {!$insert_hold_buffers} {
   puts "eco_hold: [llength $plan] hold buffers planned and not inserted, 8_eco.odb kept as eco_apply.tcl wrote it"
-  return
+  exit 0
 }
 
 # Load the database that eco_apply.tcl wrote. No session that writes it may extract.
