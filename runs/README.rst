@@ -129,3 +129,13 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - --
      - --
      - `bench-02.rst <bench-02.rst>`_
+   * - route-04
+     - b51053a to this record's commit
+     - whole flow from a clean checkout to GDS; hold buffers planned, not added
+     - +2.4
+     - 0
+     - -8.1
+     - 0
+     - 0 router markers
+     - 31,418
+     - `route-04.rst <route-04.rst>`_
