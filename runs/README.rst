@@ -131,11 +131,11 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - `bench-02.rst <bench-02.rst>`_
    * - route-04
      - b51053a to this record's commit
-     - whole flow from a clean checkout to GDS; hold buffers planned, not added
+     - whole flow from a clean checkout to GDS; signoff fails on one slew pin and hold
      - +2.4
      - 0
-     - -8.1
+     - -8.1 (sign-off -8.1)
      - 0
-     - 0 router markers
+     - 0 router markers; DRC and LVS pass
      - 31,418
      - `route-04.rst <route-04.rst>`_

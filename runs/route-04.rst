@@ -73,3 +73,45 @@ The ECO stage was restarted four times from the routed database, each time from 
 repair_timing's segmentation fault (setup swaps by hand), after the hold-buffer route was stopped (buffers
 left out), after a correction of that stage's comment, which changes its content hash, and after the hold
 stage failed on a ``return`` outside a procedure in a script that openroad runs directly (now ``exit``).
+
+Sign-off
+--------
+
+``signoff run signoff/olbia_spe.toml -j 12 --record`` in the clone: SIGNOFF FAIL, 25 checks pass, electrical
+fails and slack is open (``signoff_summary.txt``, ``runs/signoff.csv``). The lock check was not applicable
+in the clone's folder; ``signoff run --only lock`` in the working repository passed.
+
+==========================  ======================================  ======================================
+Figure                      route-03                                route-04
+==========================  ======================================  ======================================
+Setup, func, SS             +20.1 ps                                +2.4 ps
+Hold, func, FF              -3.3 ps, 2 endpoints (ring_in_data)     -8.1 ps, 15 endpoints (scan inputs)
+Hold, shift, FF             -17.6 ps, 3 endpoints (synchronizer)    -8.1 ps, 15 endpoints (scan inputs)
+Slew, SS                    pass                                    1 pin at 329 ps (limit 320)
+Clock-pin slew, TT          48.0 ps                                 47.6 ps
+IR drop (estimate)          1.15% VDD, 1.68% VSS                    1.15% VDD, 1.68% VSS
+Power, TT (estimate)        73.4 mW                                 73.5 mW
+Wire length                 --                                      577,582 um
+==========================  ======================================  ======================================
+
+The hold margins did what they were meant to do: the port captures and the ring_clk to clk synchronizer no
+longer miss. The misses left are scan-input paths in ``u_control`` that the global route stage already
+showed, and the flow's extracted estimate (-8.1 ps) now equals sign-off's. Routing, DRC (69 of 345
+windows), LVS, equivalence, RTL match, crossings, clocks, power, IR, coverage (99.1% lines, 98.8% branches)
+and mutants (30 of 30, 19 of 20) pass. The own checks on the final netlist pass (``own_checks.txt``): scan
+shift through all 8 chains (7,678 flops), the four-state reset simulation, and the floorplan and scan check
+(utilization 50.53%, SLVT 1,647 of 87,258 cells, 1.89%).
+
+Open after this run:
+
+- Hold, 15 endpoints, and one slew pin. Both need cells added after routing. The hold-buffer route now
+  keeps the existing wires but takes 15 minutes an iteration over the whole die, and it stopped on DRT-1231
+  at a scan-enable pin, whose wires it then removed. The next attempts are to repair these paths before
+  detailed routing (the global route stage's last hold repair and reroute lost them), and to keep the
+  high-fanout scan-enable net out of the DRT-1231 retry.
+- The two hold plans buffer the same 145 endpoints, since func and shift see the same scan paths: the
+  shift plan should start from the func plan.
+- Why the global route stage lost 15 ps of setup and 22 ps of hold after its last repair, where route-03
+  lost none, is not analysed.
+- Cell count: 87,258 standard cells in the final layout (80,468 placed) at C = 8, against about 50,000
+  planned.
