@@ -145,6 +145,8 @@ $(BUILD)/8_eco.odb: $(HASHES)/eco
 	$(call run_stage,eco_apply,$(OPENROAD) -no_init -exit flow/eco_apply.tcl)
 	$(call run_stage,eco_shift,$(OPENROAD) -no_init -exit flow/eco_shift.tcl)
 	$(call run_stage,eco_hold,$(OPENROAD) -no_init -exit flow/eco_hold.tcl)
+	$(call run_stage,eco_trim,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call run_stage,eco_apply_trim,ECO_PASS=2 $(OPENROAD) -no_init -exit flow/eco_apply.tcl)
 	$(call run_stage,eco_check_func,ECO_MODE=func $(OPENROAD) -no_init -exit flow/eco_check.tcl)
 	$(call run_stage,eco_check_shift,ECO_MODE=shift $(OPENROAD) -no_init -exit flow/eco_check.tcl)
 	@cat $(BUILD)/reports/eco_final_func_slack.txt $(BUILD)/reports/eco_final_shift_slack.txt

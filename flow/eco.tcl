@@ -11,9 +11,29 @@ if {![info exists eco_mode]} {
 if {![info exists eco_check]} {
   set eco_check 0
 }
+
+# The first pass works on the routed block: threshold swaps, resized slew drivers and the hold
+# buffer plan, for eco_hold.tcl to make. The second pass (ECO_PASS=2, func only) works on the block
+# that eco_hold.tcl routed again: threshold swaps alone, since they change no wire.
+set eco_pass 1
+if {[info exists ::env(ECO_PASS)]} {
+  set eco_pass $::env(ECO_PASS)
+}
+set swaps_file eco_swaps.txt
+set allow_resize 1
+set plan_hold 1
 if {$eco_check} {
   set input $build/8_eco.odb
   set stage eco_final_$eco_mode
+} elseif {$eco_pass == 2} {
+  if {$eco_mode ne "func"} {
+    error "eco: the second pass runs in the func mode only"
+  }
+  set input $build/8_eco.odb
+  set stage eco_trim
+  set swaps_file eco_swaps_trim.txt
+  set allow_resize 0
+  set plan_hold 0
 } elseif {$eco_mode eq "func"} {
   set input $build/8_route.odb
   set stage eco
@@ -62,6 +82,8 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Swap thresholds where that is enough, then plan hold buffers for eco_hold.tcl
+# Swap thresholds where that is enough, then (first pass) plan hold buffers for eco_hold.tcl
 source [file join [file dirname [info script]] eco_vt.tcl]
-source [file join [file dirname [info script]] eco_hold_plan.tcl]
+if {$plan_hold} {
+  source [file join [file dirname [info script]] eco_hold_plan.tcl]
+}

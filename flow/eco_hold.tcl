@@ -6,10 +6,14 @@ source [file join [file dirname [info script]] corners.tcl]
 set reports $build/reports
 set started [clock seconds]
 
-# Read the plans of both modes
-set plan {}
+# Read the plans of both modes. Each mode's plan was made on a database without the other's
+# buffers, so both often name the same pin: a pin gets as many buffers as the mode that asked for
+# the most.
+set counts [dict create]
+set order {}
 foreach mode {func shift} {
   set handle [open $reports/eco_hold_$mode.txt]
+  set mode_counts [dict create]
   foreach line [split [read $handle] "\n"] {
     if {[string trim $line] eq ""} {
       continue
@@ -20,22 +24,44 @@ foreach mode {func shift} {
     if {[llength $fields] != 2} {
       error "eco_hold: unparsed line in eco_hold_$mode.txt: $line"
     }
-    lappend plan [list $mode {*}$fields]
+    lassign $fields pin cell
+    dict incr mode_counts "$pin $cell"
   }
   close $handle
+  dict for {key count} $mode_counts {
+    if {![dict exists $counts $key]} {
+      dict set counts $key 0
+      lappend order $key
+    }
+    if {$count > [dict get $counts $key]} {
+      dict set counts $key $count
+    }
+  }
 }
-if {[llength $plan] == 0} {
-  puts "eco_hold: no hold buffer planned, 8_eco.odb kept as eco_apply.tcl wrote it"
-  exit 0
+set plan {}
+foreach key $order {
+  for {set i 0} {$i < [dict get $counts $key]} {incr i} {
+    lappend plan $key
+  }
 }
 
-# Leave the planned buffers out for now. On route-04's database the detailed route of 290 buffers
-# kept the existing wires (488 markers after the first iteration, against 996,473 in route-03), but
-# each iteration swept the whole die in 15 minutes. After 208 markers it stopped with DRT-1231 on a
-# scan-enable pin, and the retry without that net's wires restarted at 706 markers.
-set insert_hold_buffers 0
-if {!$insert_hold_buffers} {
-  puts "eco_hold: [llength $plan] hold buffers planned and not inserted, 8_eco.odb kept as eco_apply.tcl wrote it"
+# Read the drivers that the first pass resized for slew
+set resizes {}
+set handle [open $reports/eco_resize.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 3} {
+    error "eco_hold: unparsed line in eco_resize.txt: $line"
+  }
+  lappend resizes $fields
+}
+close $handle
+puts "eco_hold: [llength $plan] hold buffers on [llength $order] pins and [llength $resizes] resized drivers to make"
+if {[llength $plan] == 0 && [llength $resizes] == 0} {
+  puts "eco_hold: nothing to make, 8_eco.odb kept as eco_apply.tcl wrote it"
   exit 0
 }
 
@@ -62,30 +88,53 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [lsort -integer $pins]
 }
 
-# Insert the buffers in the order planned
+# Resize the slew drivers and insert the buffers in the order planned
 global_route -start_incremental
+set changed {}
+foreach entry $resizes {
+  lassign $entry name from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_hold: no cell $name"
+  }
+  if {[[$inst getMaster] getName] ne $from} {
+    error "eco_hold: $name is [[$inst getMaster] getName], not $from"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+  dict set masters $name $to
+  lappend changed $inst
+}
 foreach entry $plan {
-  lassign $entry mode pin cell
+  lassign $entry pin cell
   set load [get_pins -quiet $pin]
   if {[llength $load] != 1} {
     error "eco_hold: no pin $pin"
   }
-  insert_buffer -load_pins $load -buffer_cell $cell -buffer_name eco_hold_$mode -net_name eco_hold_${mode}_net
+  insert_buffer -load_pins $load -buffer_cell $cell -buffer_name eco_hold -net_name eco_hold_net
 }
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-if {$added != [llength $plan]} {
-  error "eco_hold: [llength $plan] buffers planned, $added cells added"
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    lappend added $inst
+  }
 }
-puts "eco_hold: $added hold buffers inserted"
+if {[llength $added] != [llength $plan]} {
+  error "eco_hold: [llength $plan] buffers planned, [llength $added] cells added"
+}
+puts "eco_hold: [llength $added] hold buffers inserted, [llength $changed] drivers resized"
 
-# Legalize the new cells alone. Every other placed cell is locked, so that no routed cell moves
-# away from its wires.
+# Legalize the new and resized cells alone. Every other placed cell is locked, so that no routed
+# cell moves away from its wires. A new buffer keeps one site free on each side, so that it never
+# abuts a cell whose pin access was found without it.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]] && [lsearch -exact $changed $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $added] > 0} {
+  set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
 }
 join_fences
 detailed_placement
@@ -101,7 +150,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Remove the wires of every net whose pins changed, then route those nets globally
+# Route the changed nets globally: every net whose pins changed or moved
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -127,50 +176,46 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
-set destroyed [destroy_wires [dict values $reroute]]
-global_route -end_incremental
-puts "eco_hold: [dict size $reroute] nets to route again, wires removed from $destroyed of them"
-
-# Route the changed nets in detail. The router can stop with DRT-1231 on a pin without an access
-# point, on a net that was not touched; the wires of the nets that it names are removed too, and
-# the route is run again.
-set_thread_count 14
-set attempt 1
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/eco_hold_drc.rpt -or_seed 1 -or_k 1 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set blocked [dict create]
-  foreach line [split "$output\n$message" "\n"] {
-    if {![string match "*DRT-1231*" $line]} {
-      continue
-    }
-    foreach word [split $line " "] {
-      set word [string trim $word "'\"(),;:."]
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL"} {
-        dict set blocked [$net getName] $net
-      }
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set reroute [$net getName] $net
     }
   }
-  set count [destroy_wires [dict values $blocked]]
-  if {$count == 0 || $attempt >= 4} {
-    error "eco_hold: detailed route failed: $message"
-  }
-  puts "eco_hold: DRT-1231 on [dict size $blocked] nets, wires removed from $count of them, routing again"
-  incr attempt
 }
+destroy_wires [dict values $reroute]
+global_route -end_incremental
+puts "eco_hold: [dict size $reroute] nets routed again globally"
+
+# Every routed net must have guides now, the new ones included
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    puts "eco_hold: net [$net getName] has no guide"
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "eco_hold: $unguided nets without guides"
+}
+
+# Route every net again in detail from its guides. Keeping the other nets' wires was tried on
+# route-04's database: the first two iterations each swept the whole die (15 minutes each) and the
+# third stopped with DRT-1231 on a scan-enable pin of a net that the ECO had not touched. From the
+# guides alone, the route is the one that the detailed-route stage makes, which converged on
+# route-03 and route-04, and the untouched nets follow the same guides.
+set all_wires [destroy_wires [$block getNets]]
+puts "eco_hold: wires removed from $all_wires nets, routing all of them from their guides"
+if {[info exists ::env(ECO_HOLD_DRY)] && $::env(ECO_HOLD_DRY)} {
+  puts "eco_hold: dry run, stopped before the detailed route"
+  exit 0
+}
+set_thread_count 14
+detailed_route -output_drc $reports/eco_hold_drc.rpt -or_seed 1 -or_k 1 -verbose 1
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
   error "eco_hold: $markers markers left, see $reports/eco_hold_drc.rpt"
@@ -178,9 +223,11 @@ if {$markers > 0} {
 
 # Record the changes and write the database
 set handle [open $reports/eco_hold_changes.txt w]
-puts $handle "hold_buffers_added $added"
-puts $handle "nets_rerouted [dict size $reroute]"
-puts $handle "route_attempts $attempt"
+puts $handle "hold_buffers_added [llength $added]"
+puts $handle "hold_pins [llength $order]"
+puts $handle "drivers_resized [llength $changed]"
+puts $handle "nets_changed [dict size $reroute]"
+puts $handle "nets_routed_again $all_wires"
 close $handle
 write_db $build/8_eco.odb
-puts "eco_hold: detailed route clean after $attempt attempt(s), 8_eco.odb written in [expr {[clock seconds] - $started}] s"
+puts "eco_hold: detailed route clean, 8_eco.odb written in [expr {[clock seconds] - $started}] s"

@@ -2,7 +2,10 @@
 # corners and the extracted wires loaded. An LVT cell and its SLVT twin share footprint and pins,
 # so a swap changes no wire. The repair:
 #   func: each driver of a pin over the slew limit at SS goes to SLVT, as long as hold at FF
-#         stays met; setup is repaired by threshold swaps alone if it misses.
+#         stays met; a driver that is SLVT already goes to the next drive strength of its
+#         function, which changes its footprint and is made in eco_hold.tcl, where cells are
+#         legalized and their nets routed again. Setup is repaired by threshold swaps alone if it
+#         misses.
 #   shift: nothing is changed; hold is reported.
 # Hold misses, which need a new cell, are planned next in eco_hold_plan.tcl.
 # This session has extracted the wires, and extract_parasitics drops the router's patch wires from
@@ -19,6 +22,24 @@ proc slvt_twin {master_name} {
     return ""
   }
   return $twin
+}
+
+# The next stronger master of a cell's function in its own threshold flavour, or an empty string.
+# Drive strengths that the platform bars (xp*, x1p*) are never taken.
+proc stronger_master {master_name} {
+  if {![regexp {^(.+)x([0-9]+)_ASAP7_75t_(L|SL)$} $master_name -> base drive flavour]} {
+    return ""
+  }
+  foreach bigger {2 3 4 5 6 8 10 12 16} {
+    if {$bigger <= $drive} {
+      continue
+    }
+    set name ${base}x${bigger}_ASAP7_75t_$flavour
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      return $name
+    }
+  }
+  return ""
 }
 
 # The pins over a limit in a report_check_types listing
@@ -38,6 +59,7 @@ proc violating_pins {file} {
 }
 
 set swapped {}
+set resized_for_slew {}
 set kept_for_hold {}
 if {$eco_mode eq "func"} {
   set_repair_dont_use 1
@@ -59,8 +81,18 @@ if {$eco_mode eq "func"} {
     dict for {name inst} $drivers {
       set master [[$inst getMaster] getName]
       set twin [slvt_twin $master]
+      set kind swap
       if {$twin eq ""} {
-        continue
+        # Already SLVT (or no twin): take the next drive strength, if this pass may resize
+        if {!$allow_resize} {
+          continue
+        }
+        set twin [stronger_master $master]
+        set kind resize
+        if {$twin eq ""} {
+          puts "eco: $name ($master) drives a pin over the slew limit and has no stronger master"
+          continue
+        }
       }
       set hold_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
       $inst swapMaster [[ord::get_db] findMaster $twin]
@@ -70,10 +102,14 @@ if {$eco_mode eq "func"} {
         lappend kept_for_hold $name
         continue
       }
-      lappend swapped "$name $master $twin"
+      if {$kind eq "swap"} {
+        lappend swapped "$name $master $twin"
+      } else {
+        lappend resized_for_slew "$name $master $twin"
+      }
       incr count
     }
-    puts "eco: round $round, [llength $pins] pins over the slew limit, $count drivers swapped to SLVT"
+    puts "eco: round $round, [llength $pins] pins over the slew limit, $count drivers swapped to SLVT or a stronger master"
     if {$count == 0} {
       break
     }
@@ -141,6 +177,10 @@ foreach inst [$block getInsts] {
   set before [dict get $masters $name]
   set after [[$inst getMaster] getName]
   if {$before ne $after} {
+    if {[lsearch -exact $resized_for_slew "$name $before $after"] >= 0} {
+      incr resized
+      continue
+    }
     if {[string range $before 0 [string last _ $before]] ne [string range $after 0 [string last _ $after]]} {
       error "eco: $name went from $before to $after, another footprint"
     }
@@ -153,20 +193,33 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 
 set handle [open $reports/${stage}_changes.txt w]
 puts $handle "cells_added 0"
-puts $handle "cells_threshold_swapped $resized"
+puts $handle "cells_changed [expr {$resized}]"
+puts $handle "cells_resized_for_slew [llength $resized_for_slew]"
 puts $handle "drivers_kept_for_hold [llength $kept_for_hold]"
 foreach entry $swapped {
   puts $handle "swap $entry"
 }
+foreach entry $resized_for_slew {
+  puts $handle "resize $entry"
+}
 close $handle
-puts "$stage: $resized cells swapped in threshold, no cell added, no net routed again"
+puts "$stage: $resized cells changed ([llength $resized_for_slew] of them resized, made in eco_hold.tcl), no cell added"
 
 if {$eco_mode eq "func"} {
-  set handle [open $reports/eco_swaps.txt w]
+  set handle [open $reports/${swaps_file} w]
   foreach entry $swapped {
     puts $handle $entry
   }
   close $handle
+  if {$allow_resize} {
+    set handle [open $reports/eco_resize.txt w]
+    foreach entry $resized_for_slew {
+      puts $handle $entry
+    }
+    close $handle
+  } elseif {[llength $resized_for_slew] > 0} {
+    error "eco: resized cells in a pass that may not resize"
+  }
 }
 report_stage_timing $stage
-puts "$stage: done in [expr {[clock seconds] - $started}] s, swaps written for eco_apply.tcl"
+puts "$stage: done in [expr {[clock seconds] - $started}] s, swaps written to $swaps_file for eco_apply.tcl"
