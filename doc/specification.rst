@@ -180,9 +180,16 @@ Between ring_clk and clk (shift, tree stage)          35 ps       29.6 ps (+12.0
 
 The second loss comes from the two trees, which are built apart because the clocks are asynchronous in
 ``func``, while ``shift`` drives both from one tester clock. After detailed routing the ECO extracts the
-layout in each mode, swaps drivers of slew misses to SLVT, and plans a BUFx2 on every endpoint under 10 ps
-of hold at FF. The buffers are inserted, legalized and routed on the database that was never extracted,
-because extraction drops the router's patch wires.
+layout in each mode, swaps drivers of slew misses to SLVT (a driver that is SLVT already goes to the next
+drive strength of its function), swaps the data cells of setup misses to SLVT, and plans a BUFx2 on every
+endpoint under 10 ps of hold at FF. Both modes' plans are made on a database without the other's buffers and
+often name the same pin, so a pin gets the larger of the two counts. The buffers and the resized drivers are
+made on the database that was never extracted, because extraction drops the router's patch wires: they are
+legalized with every other cell locked and a free site on each side of a new buffer, their nets are routed
+again globally, and then every net is routed again in detail from its guides. Keeping the other nets' wires
+was tried first (route-04): the router's first iterations still swept the whole die at 15 minutes each, and
+the third stopped with DRT-1231 on a net that the ECO had not touched. A last pass extracts the new wires and
+repairs setup and slew by threshold swaps alone, which change no wire.
 
 Size
 ----

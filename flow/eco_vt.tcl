@@ -177,7 +177,16 @@ foreach inst [$block getInsts] {
   set before [dict get $masters $name]
   set after [[$inst getMaster] getName]
   if {$before ne $after} {
-    if {[lsearch -exact $resized_for_slew "$name $before $after"] >= 0} {
+    # A resized driver may have been swapped to SLVT in an earlier round, so it is matched by name
+    # and final master
+    set resized_here 0
+    foreach entry $resized_for_slew {
+      set fields [regexp -all -inline {\S+} $entry]
+      if {[lindex $fields 0] eq $name && [lindex $fields 2] eq $after} {
+        set resized_here 1
+      }
+    }
+    if {$resized_here} {
       incr resized
       continue
     }
