@@ -234,6 +234,11 @@ floorplan check fails if the outline ever moves, or if the netlist's starting ut
 range from 47% to 48%. The netlist of route-02, whose synthesis keeps every RTL register and drops the
 assertion-only ones, gives 47.3%.
 
+RTL freeze: the RTL is frozen at commit 88fff33, the last change to ``rtl/`` (assertions only, which synthesis
+drops, so the logic is that of commit caed414, whose scan-swapped netlist gives the areas above). The outline
+was frozen from those areas at commit 1de76be. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in the run record.
+
 All nine macros are 42 um tall with their pins on one long side (M4). Eight sit in one row against the north
 core edge: from the west, activation banks A0 to A3, then weight SRAMs W0 to W3. They are paired so that two
 pin sides face one channel of at least 14 um with tapped rows, and the back sides abut. The input registers,

@@ -139,3 +139,14 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - 0 router markers; DRC and LVS pass
      - 31,418
      - `route-04.rst <route-04.rst>`_
+   * - route-05
+     - 9e18934 to this record's commit
+     - post-route ECO again on route-04's routed database (hold buffers, full reroute from guides) to GDS;
+       SIGNOFF PASS
+     - +3.6
+     - 0
+     - +7.3 (sign-off +7.3)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 31,418
+     - `route-05.rst <route-05.rst>`_
