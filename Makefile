@@ -196,12 +196,12 @@ $(VIEWS)/olbia_spe.lef: $(HASHES)/views $(VIEWS)/olbia_spe_slow.lib
 # runs, and the target fails if any of them failed.
 OWN := build/own
 
-.PHONY: signoff scan-sim four-state-sim check-final
+.PHONY: signoff scan-sim four-state-sim check-final check-clock-tree
 
 signoff: $(BUILD)/9_final.gds views
 	@status=0; \
 	  signoff run signoff/olbia_spe.toml -j $(SIGNOFF_CORES) || status=1; \
-	  $(MAKE) --no-print-directory scan-sim four-state-sim check-final || status=1; \
+	  $(MAKE) --no-print-directory scan-sim four-state-sim check-final check-clock-tree || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: a check failed"; exit 1; fi; \
 	  echo "signoff: the signoff command and the own checks passed"
 
@@ -213,6 +213,11 @@ four-state-sim: $(BUILD)/9_final.odb
 
 check-final: $(BUILD)/9_final.odb
 	CHECK_DATABASE=$(BUILD)/9_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Leaf size, insertion delay and local skew of the final tree, on the SS view's wires
+check-clock-tree: $(BUILD)/9_final.odb views
+	CHECK_DATABASE=$(BUILD)/9_final.odb CHECK_SPEF=$(VIEWS)/olbia_spe_slow.spef \
+	  $(OPENROAD) -no_init -exit scripts/check_clock_tree.tcl
 
 # Floorplan and scan check of the placed database
 check-floorplan: $(BUILD)/5_place.odb

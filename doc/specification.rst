@@ -165,6 +165,13 @@ The tree is timed in a fresh session with the port budgets moved onto the propag
 setup at SS, for hold at SS and FF, and once more for hold with scan_en free so that every shift path is
 covered.
 
+``scripts/check_clock_tree.tcl`` (``make check-clock-tree``) checks the final tree at SS on the hand-off SPEF,
+with the OCV derates and the clock uncertainty removed because the stage budget (Timing) counts them apart. It fails if a clock net has
+more than the 24 sinks of a leaf, or if the worst local skew on the 2,000 worst clk setup paths between
+registers exceeds the 30 ps that the stage budget allows. Clock-gate enables are left out, because the gates
+sit higher in the tree on purpose. It reports the insertion delay of both clocks and the skew of ring_clk
+without judging them.
+
 Hold is repaired with 12 ps of margin after the tree and 10 ps after global routing. Two kinds of path lost
 more than that on the way to the extracted layout in route-03, so repair gives them extra hold uncertainty
 that the sign-off constraints do not carry:

@@ -83,11 +83,32 @@ IR, coverage (99.1% lines, 98.8% branches) and mutants (30 of 30, 19 of 20) pass
 setup +3.6 ps on a register-to-register path and the worst slew pin 0.8 ps under its limit. Paths through
 SRAM pins, power and IR drop rest on the SRAMs' abstract, typical-only models and are estimates.
 
-The own checks on the final netlist pass (``own_checks.txt``): scan shift through all 8 chains (7,678
+The own checks on the final netlist (``own_checks.txt``) pass for scan shift through all 8 chains (7,678
 flops), the four-state reset simulation (no unknown control output after reset), and the floorplan and
 scan check (utilization 50.57%, SLVT 1,648 of 87,403 cells, 1.89%).
 
+The clock tree check is new in this run (``scripts/check_clock_tree.tcl``), since no earlier own script
+measured skew or insertion delay. It fails on local skew::
+
+    check_clock_tree: 701 clock nets, at most 21 sinks (clknet_4_1_0_clk_regs), limit 24
+    check_clock_tree: clk insertion delay 206.5 to 303.1 ps, spread 96.5 ps
+    check_clock_tree: ring_clk insertion delay 182.2 to 240.7 ps, spread 58.5 ps
+    check_clock_tree: clk worst local skew 40.5 ps over the 1998 worst setup paths, at u_accumulate.bank[2].u_bank/row[7].value[89]$_SDFF_PP0_/D, slack 110.8 ps
+    check_clock_tree: FAIL: clk local skew over the 30.0 ps budget
+
+The worst path runs from ``u_accumulate.bank[2].u_bank/port0_select[7]`` into row 7. The launch clock reaches
+it through the register tree and its delay buffer at 272.4 ps, the capture clock through the row's clock gate
+and two buffers at 230.3 ps (SS, without derates and uncertainty, which OpenSTA's clock skew would otherwise
+include). The tree builder does not balance the gated row branches against the ungated registers. Setup
+signs off with this skew at +3.6 ps, but the specification's stage budget assumed 30 ps, so the miss is
+listed in ``signoff/pending``. A first version of the check counted the 30 ps setup uncertainty into the
+skew (70.5 ps) and was corrected before this record. The check was seen to fail on the
+placed database before the tree, where clk drives 4,106 sinks (``check_clock_tree_placed.txt``).
+
 Open after this run:
+
+- Local skew on clk: 40.5 ps against the 30 ps budget (above). Balancing the gated row branches, for
+  example by useful-skew buffers on the row gates' leaves, has not been tried.
 
 - Cell count: 87,403 standard cells in the final layout (80,468 placed) at C = 8, against about 50,000
   planned.
