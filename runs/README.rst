@@ -142,7 +142,7 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
    * - route-05
      - 9e18934 to this record's commit
      - post-route ECO again on route-04's routed database (hold buffers, full reroute from guides) to GDS;
-       SIGNOFF PASS
+       SIGNOFF PASS; the own clock tree check fails on 40.5 ps of local skew
      - +3.6
      - 0
      - +7.3 (sign-off +7.3)

@@ -98,8 +98,8 @@ measured skew or insertion delay. It fails on local skew::
 
 The worst path runs from ``u_accumulate.bank[2].u_bank/port0_select[7]`` into row 7. The launch clock reaches
 it through the register tree and its delay buffer at 272.4 ps, the capture clock through the row's clock gate
-and two buffers at 230.3 ps (SS, without derates and uncertainty, which OpenSTA's clock skew would otherwise
-include). The tree builder does not balance the gated row branches against the ungated registers. Setup
+and two buffers at 230.3 ps, 42.1 ps apart, less 1.6 ps of reconvergence credit (SS, without derates and
+uncertainty, which OpenSTA's clock skew would otherwise include). The tree builder does not balance the gated row branches against the ungated registers. Setup
 signs off with this skew at +3.6 ps, but the specification's stage budget assumed 30 ps, so the miss is
 listed in ``signoff/pending``. A first version of the check counted the 30 ps setup uncertainty into the
 skew (70.5 ps) and was corrected before this record. The check was seen to fail on the
@@ -109,7 +109,6 @@ Open after this run:
 
 - Local skew on clk: 40.5 ps against the 30 ps budget (above). Balancing the gated row branches, for
   example by useful-skew buffers on the row gates' leaves, has not been tried.
-
 - Cell count: 87,403 standard cells in the final layout (80,468 placed) at C = 8, against about 50,000
   planned.
 - About 20 BUFx2 cells fed by tie cells drive the kept hierarchy's unused stamp and waited nets.
