@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS := $(HASHES)/scan flow/floorplan.tcl flow/macros.tcl flow/pins.
   flow/pdn.tcl flow/m7_reserve.tcl $(COMMON_TCL)
 GLOBAL_PLACE_INPUTS := $(HASHES)/floorplan flow/global_place.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 PLACE_INPUTS := $(HASHES)/global_place flow/place.tcl flow/stitch.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
-CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/corners.tcl \
+CTS_INPUTS := $(HASHES)/place flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/cts_shift.tcl flow/corners.tcl \
   constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc $(COMMON_TCL)
 GLOBAL_ROUTE_INPUTS := $(HASHES)/cts flow/global_route.tcl flow/corners.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
 DETAIL_ROUTE_INPUTS := $(HASHES)/global_route flow/detail_route.tcl $(COMMON_TCL)
@@ -128,6 +128,8 @@ $(BUILD)/5_place.odb: $(HASHES)/place
 
 $(BUILD)/6_cts.odb: $(HASHES)/cts
 	$(call run_stage,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call run_stage,cts_balance,$(OPENROAD) -no_init -exit flow/cts_balance.tcl)
+	@cat $(BUILD)/reports/cts_balance.txt
 	$(call run_stage,cts_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 	$(call run_stage,cts_shift,$(OPENROAD) -no_init -exit flow/cts_shift.tcl)
 	@cat $(BUILD)/reports/cts_slack.txt $(BUILD)/reports/cts_shift_slack.txt

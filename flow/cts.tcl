@@ -28,9 +28,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 # route-01's leaves of up to 26 sinks over 40 um gave clock-pin slews up to 98 ps at TT against the
 # limit of 60: the lower metals' resistance makes a leaf's slew grow with the square of its span,
 # so leaves are now held to 20 sinks within 25 um.
+# The upper half of each tree's levels, its trunks, takes the tree builder's non-default rule of
+# double spacing, which keeps the long wires' coupling to signals down; the leaf nets, many and
+# short, route at the default rule.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter 25 -balance_levels -repair_clock_nets -dont_use_dummy_load \
+  -apply_ndr half
 
 # Buffer long clock wires. The ring clock's few registers lie far apart, and one of its leaves
 # spanned 128 um, which gave two register clock pins a slew of 98 ps at the slow corner.
@@ -132,6 +136,18 @@ foreach entry $sram_clocks {
   $pin connect $net
   puts "cts: [$inst getName] clocked by $name from [$parent getName], beside [$best getName], [format %.1f [microns $best_distance]] um from its pin"
 }
+
+# Count the clock nets that carry the non-default rule
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ndr_nets
+  }
+}
+if {$ndr_nets == 0} {
+  error "cts: no clock net carries a non-default rule"
+}
+puts "cts: $ndr_nets clock nets carry a non-default rule"
 
 # Save the tree for a fresh session to time and repair. Reading the constraints again in this
 # session, after the tree builder's edits, crashed the timer (signal 11 in delaysInvalidFromFanin).

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $build/6_1_tree.odb
+read_db $build/6_2_balanced.odb
 read_corner_libraries
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
