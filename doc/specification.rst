@@ -161,6 +161,21 @@ core tree nearest its pin. Left on clk, the tree builder gives the macros a tree
 them well ahead of the registers that face them and turns their hold margin into a large repair. The
 accumulator rows, the SRAM word registers and the window are behind the kit's clock gates, which sit at the
 level of the macros in the tree, so a gate's enable path sees about 150 ps less clock than its launching flop.
+The upper half of each tree's levels, the trunks, carries the tree builder's non-default rule of double
+spacing; the leaf nets route at the default rule.
+
+The tree builder balances its own levels but not the clock-gate subtrees against each other or against the
+ungated registers. On route-05's tree the gated accumulator rows arrived in steps of about 15 ps and the ungated
+registers spread over 30 ps, which gave 40.5 ps of local skew on setup paths and up to 50 ps between neighbouring
+flops on scan hold paths at FF. A balancing pass (``flow/cts_balance.tcl``) therefore follows the tree, in a
+session of its own at SS on placement estimates with the clock wires at M5's values. It sets a target at the 98th
+percentile of clk's sink arrivals and walks down from the root: a branch whose latest sink, with the delay
+already added above it, is early of the target by at least half a buffer's delay gets the nearest number of
+BUFx2 buffers at its input, as high in the tree as the whole branch is early. Registers hung directly on a trunk
+net are gathered behind a chain of their own. Delay is only added, never removed, and the pass repeats on fresh
+arrivals until no branch is early by half a buffer. The latest 2% of the sinks are left late rather than delaying
+every other register to meet them. ring_clk, with 168 sinks within 24 ps, is not balanced.
+
 The tree is timed in a fresh session with the port budgets moved onto the propagated clocks, then repaired for
 setup at SS, for hold at SS and FF, and once more for hold with scan_en free so that every shift path is
 covered.
@@ -189,7 +204,7 @@ The second loss comes from the two trees, which are built apart because the cloc
 ``func``, while ``shift`` drives both from one tester clock. After detailed routing the ECO extracts the
 layout in each mode, swaps drivers of slew misses to SLVT (a driver that is SLVT already goes to the next
 drive strength of its function), swaps the data cells of setup misses to SLVT, and plans a BUFx2 on every
-endpoint under 10 ps of hold at FF. Both modes' plans are made on a database without the other's buffers and
+endpoint under 3 ps of hold at FF (the sign-off run reads the same extraction, and the constraints carry 8 ps of hold uncertainty). Both modes' plans are made on a database without the other's buffers and
 often name the same pin, so a pin gets the larger of the two counts. The buffers and the resized drivers are
 made on the database that was never extracted, because extraction drops the router's patch wires: they are
 legalized with every other cell locked and a free site on each side of a new buffer, their nets are routed

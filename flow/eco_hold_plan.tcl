@@ -4,9 +4,11 @@
 # router's patch wires, so it writes no database: eco_hold.tcl inserts the listed buffers again in
 # the order given, on the database that eco_apply.tcl wrote.
 
-# Buffer hold endpoints below the margin
+# Buffer hold endpoints below the margin. The sign-off run reads the same extraction as this stage
+# (route-05: +7.3 ps at FF here and in sign-off, both modes) and the constraints already carry 8 ps
+# of hold uncertainty, so a few picoseconds cover rounding; every buffer here costs a full reroute.
 set hold_cell BUFx2_ASAP7_75t_L
-set hold_target 10.0
+set hold_target 3.0
 set setup_reserve 25.0
 set plan {}
 est::set_parasitics_src placement
