@@ -1,19 +1,4 @@
-# Balance the core clock tree's branches by delay buffers
-#
-# The tree builder balances its own levels but not the clock-gate subtrees against each other or
-# against the ungated registers. On route-05's tree the gated accumulator rows sat in steps of
-# about 15 ps (174, 189, 201 and 205 ps at SS on placement estimates, 250 to 284 ps extracted),
-# and the ungated registers spread from 164 to 194 ps. Registers next to each other but on
-# different branches saw up to 42 ps of skew on setup paths and 50 ps at FF on scan hold paths,
-# against the specification's 30 ps stage budget, and the post-route ECO needed 145 hold buffers on
-# scan inputs. The estimate predicts the extracted arrivals well enough to balance on: over all
-# 7,729 clock pins the extracted arrival was 82 ps later with a spread of 7.4 ps (correlation 0.89).
-#
-# Every branch of clk whose latest sink is early of the target gets a chain of delay buffers at its
-# input, as high in the tree as a whole branch is early, so that few buffers serve many sinks. The
-# target is the 98th percentile of the sinks' arrivals: the latest 2% (one clock-gate subtree of
-# the activation buffer) are left late rather than delaying every other register to meet them.
-# Delay is only ever added. The pass repeats on fresh arrivals until no branch is early by a buffer.
+# Clock tree balancing
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 

@@ -150,3 +150,14 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - 0 router markers; DRC and LVS pass
      - 31,418
      - `route-05.rst <route-05.rst>`_
+   * - route-06
+     - 163f30d and b6ccadf
+     - balanced clock tree and trunk rule; flow from the tree to the ECO's reroute, stopped there at the
+       session's end; no final layout, no sign-off
+     - +2.2 (routed, extracted)
+     - 0
+     - +3.5 (routed, extracted)
+     - 0
+     - 0 router markers after detailed route
+     - 31,418
+     - `route-06.rst <route-06.rst>`_
