@@ -187,7 +187,8 @@ registers exceeds the 30 ps that the stage budget allows. Clock-gate enables are
 sit higher in the tree on purpose. It reports the insertion delay of both clocks and the skew of ring_clk
 without judging them.
 
-Hold is repaired with 12 ps of margin after the tree and 10 ps after global routing. Two kinds of path lost
+After global routing, slew is repaired to 15% under the 320 ps limit, because routed wires are slower than the
+global route's estimate (route-06 had 40 pins up to 360 ps after detailed routing). Hold is repaired with 12 ps of margin after the tree and 10 ps after global routing. Two kinds of path lost
 more than that on the way to the extracted layout in route-03, so repair gives them extra hold uncertainty
 that the sign-off constraints do not carry:
 

@@ -30,7 +30,11 @@ report_stage_timing global_route_start
 set_repair_dont_use 1
 set_flow_hold_margins func
 global_route -start_incremental
-repair_design
+
+# Repair slew to 15% under the limit. Routed wires are slower than the global route's estimate: route-06
+# left 40 pins up to 360 ps against the 320 ps limit, and one of them needed a larger driver, which
+# costs the post-route ECO a full reroute.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 unset_case_analysis [get_ports scan_en]
@@ -53,7 +57,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/global_r
 # accumulator banks.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 unset_case_analysis [get_ports scan_en]
