@@ -152,8 +152,8 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - `route-05.rst <route-05.rst>`_
    * - route-06
      - 163f30d and b6ccadf
-     - balanced clock tree and trunk rule; flow from the tree to the ECO's reroute, stopped there at the
-       session's end; no final layout, no sign-off
+     - balanced clock tree and trunk rule; flow from the tree to the ECO's reroute, stopped in it when the
+       session ran short; no final layout, no sign-off
      - +2.2 (routed, extracted)
      - 0
      - +3.5 (routed, extracted)

@@ -14,8 +14,9 @@ the tree builder's double-spacing rule on the upper half of the tree's levels (9
 a fresh clone of commit 163f30d. The build folder started from the stage databases through placement of a clean
 checkout's CI run (commit d987d60), which has identical stage inputs, so the flow began at the clock tree.
 Before the ECO started, the clone moved to b6ccadf, which lowers the ECO's hold target from 10 to 3 ps and
-changes no input of the earlier stages. The session had to end before the ECO's full reroute finished, and the
-run was stopped there. It has no final layout and no sign-off run. Since the run, ``flow/cts_balance.tcl`` has
+changes no input of the earlier stages. The session had to end before the ECO's full reroute could finish, so
+the run was stopped 31 minutes into it (first iteration 90% done, 7,794 markers) to free the machine for the
+CI check. It has no final layout and no sign-off run. Since the run, ``flow/cts_balance.tcl`` has
 lost its header comment and is otherwise unchanged.
 
 The balancing pass
@@ -75,7 +76,7 @@ The ECO
 The first pass swapped 13 cells to SLVT for slew and setup (``eco_changes.txt``) and planned no hold buffer in
 either mode. One pin stayed over the slew limit after its driver went to SLVT. The driver is the input buffer of
 a port (input11218), so the pass took it from BUFx2 to BUFx3 (``eco_resize.txt``). That one footprint change
-starts the ECO's full reroute from guides, which took 80 minutes in route-05. The session ended during it.
+starts the ECO's full reroute from guides, which took 80 minutes in route-05. The run was stopped during it.
 
 Open after this run
 -------------------
@@ -85,7 +86,9 @@ Open after this run
   (stage times in ``runtime.txt``, plus route-05's final, views and sign-off), and about 6 hours 20 minutes
   with it.
 - A single resized driver still costs a full reroute. The ECO's hold buffers are gone, so the resize is now the
-  only cause. Sizing the long port input buffers before routing would avoid it, but this has not been tried.
+  only cause. The global route stage now repairs slew to 15% under the limit (commit fd3e6b0). On this run's
+  global-route database, routed again in a separate session, that repair found 67 nets, inserted 123 buffers
+  and resized 8 cells. It has not been through a detailed route.
 - The 0.2 ps margin on local skew was measured before the ECO's swaps and reroute.
 - The stage timings are the flow's own. Paths through SRAM pins rest on the SRAMs' abstract, typical-only models
   and are estimates.
