@@ -161,3 +161,14 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - 0 router markers after detailed route
      - 31,418
      - `route-06.rst <route-06.rst>`_
+   * - route-07
+     - 434a796
+     - whole flow from a clean checkout to GDS and views in one run (6 h 24 min); SIGNOFF PASS, 28 checks;
+       every own check passes, clk local skew 29.1 ps
+     - +11.4
+     - 0
+     - +3.1 (sign-off +3.1)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 31,418
+     - `route-07.rst <route-07.rst>`_
