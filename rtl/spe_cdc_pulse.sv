@@ -20,22 +20,33 @@ module spe_cdc_pulse (
   wire request_sync;
   wire acknowledge_sync;
 
-  // Source side: pulses that arrive while one is pending merge into it
+  // Source side. A pulse that arrives before the pending request is sent
+  // merges into it. A pulse that arrives once the request is up, or during
+  // the settle after it, sets source_again, which keeps source_pending set at
+  // the end of the settle so that a new request follows.
   reg [1:0] settle_count;
+  reg       source_again;
 
   wire source_complete = source_request & acknowledge_sync;
+  wire source_sent = source_request | (settle_count != 2'd0);
   wire source_send = source_pending & ~source_request & (settle_count == 2'd0) & ~acknowledge_sync;
 
   always @(posedge source_clk) begin
     if (source_reset) begin
       source_pending <= 1'b0;
+      source_again <= 1'b0;
       source_request <= 1'b0;
       settle_count <= 2'd0;
     end else begin
-      if (source_pulse)
-        source_pending <= 1'b1;
-      else if (settle_count == 2'd1)
-        source_pending <= 1'b0;
+      if (settle_count == 2'd1) begin
+        source_pending <= source_again | source_pulse;
+        source_again <= 1'b0;
+      end else begin
+        if (source_pulse)
+          source_pending <= 1'b1;
+        if (source_pulse & source_sent)
+          source_again <= 1'b1;
+      end
       if (source_complete)
         source_request <= 1'b0;
       else if (source_send)

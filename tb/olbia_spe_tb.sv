@@ -44,6 +44,7 @@ module olbia_spe_tb;
   localparam int ROLE_CORE_SWEEP = 5;
   localparam int ROLE_RING_SWEEP = 6;
   localparam int ROLE_BOTH_SWEEP = 7;
+  localparam int ROLE_CLEAR_TWICE = 8;
 
   localparam int GATE_DELAY_CYCLES = 256;
   // A drained pass reaches PASSES within two handshakes of the counter crossing, about nine ring_clk cycles
@@ -902,6 +903,8 @@ module olbia_spe_tb;
       ring_write(REG_CONTROL, 16'h0002);
       errors_expected = '0;
     end
+    if (role == ROLE_CLEAR_TWICE)
+      clear_twice(index, (flags >> 12) & 15);
     case_started = index;
 
     // Shape and start of each layer
@@ -972,6 +975,29 @@ module olbia_spe_tb;
     end
 
     finish_case(index);
+  endtask
+
+  // Two clears whose data beats are gap ring_clk cycles apart. The case's parameter block, whose
+  // first word has S = 0, is released about 30 clk cycles after the first clear's data beat, once that
+  // clear has acted, so its shift error is taken before the second clear is written. The second clear
+  // must remove it.
+  task automatic clear_twice(input int index, input int gap);
+    if (gap < 4)
+      fatal($sformatf("case %0d: clears %0d ring cycles apart, at least 4 needed", index, gap));
+    // ring_write drives the data beat at its second negedge and returns two negedges later
+    ring_write(REG_CONTROL, 16'h0002);
+    errors_expected = '0;
+    fork
+      begin
+        wait_clk(10);
+        case_started = index;
+      end
+    join_none
+    wait_ring(gap - 4);
+    ring_write(REG_CONTROL, 16'h0002);
+    wait_ring(20);
+    ring_expect(REG_ERRORS, 16'h0000, 16'hFFFF,
+                $sformatf("ERRORS after a second clear %0d ring cycles after the first", gap));
   endtask
 
   task automatic finish_case(input int index);
@@ -1351,7 +1377,7 @@ module olbia_spe_tb;
       test_mode_case(case_count - 1);
     end else begin
       for (int index = 0; index < case_count; index++) begin
-        if (int'(case_mem[index][91:88]) >= ROLE_CORE_SWEEP)
+        if (int'(case_mem[index][91:88]) >= ROLE_CORE_SWEEP && int'(case_mem[index][91:88]) <= ROLE_BOTH_SWEEP)
           run_sweep_case(index);
         else
           run_case(index);

@@ -40,6 +40,7 @@ ROLE_BOTH_MINIMUM = 4
 ROLE_CORE_SWEEP = 5
 ROLE_RING_SWEEP = 6
 ROLE_BOTH_SWEEP = 7
+ROLE_CLEAR_TWICE = 8
 
 
 class LayerCase:
@@ -249,7 +250,15 @@ class RunWriter:
                 case_passes += passes
 
             pass_count += case_passes
-            cases.append(dict(errors=result.errors, passes=case_passes, first_east=first_east,
+            case_errors = result.errors
+            if case.role == ROLE_CLEAR_TWICE:
+                # The bench takes the case's shift error between two clears, and the second
+                # clear removes it
+                if result.errors != model.error_mask("shift"):
+                    raise SystemExit(f"{self.name} case {case_index}: errors {result.errors:03x}, "
+                                     "expected shift alone")
+                case_errors = 0
+            cases.append(dict(errors=case_errors, passes=case_passes, first_east=first_east,
                               beats=len(east) - first_east, first_layer=first_layer,
                               layer_count=len(case.layers),
                               flags=case.flags | case.role << 8 | case.offset << 12,
@@ -533,6 +542,15 @@ def errors(rng):
     words = [word for column in columns for word in column]
     layer.tiles = [words, words]
     run.add(Case("ignored fields", [LayerCase(layer, tuser_noise=True)]))
+
+    # Two clears whose data beats are 5 to 8 ring_clk cycles apart, with a shift error taken
+    # between them from the first word of the case's parameter block
+    for gap in range(5, 9):
+        layer = random_layer(rng, 8, 8, 1, 0.5)
+        bias, scale, _, zero_point = model.unpack_parameter(layer.parameters[0])
+        layer.parameters[0] = model.pack_parameter(bias, scale, 0, zero_point)
+        run.add(Case(f"second clear {gap} ring cycles after the first", [LayerCase(layer)], flags=0,
+                     role=ROLE_CLEAR_TWICE, offset=gap))
     run.write()
 
 
