@@ -92,3 +92,8 @@ macro_mw.fakeram7_256x32 = 1.8
 [[goal]]
 figure = "bench_tile_cycles"
 max = 640
+
+# outline frozen with the RTL: 226.80 x 142.02 um die, 1.6:1 at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32211
