@@ -101,6 +101,22 @@ module spe_control_tb;
 
   assign core_start_allowed = core_ready & ~core_busy & ~start_block;
 
+  // Times of the first and last errors_clear while clears are watched
+  localparam real ring_period = 10.0037;
+  reg  watch_clears = 1'b0;
+  real first_beat_time;
+  real second_beat_time;
+  real first_clear_time;
+  real last_clear_time;
+
+  always @(posedge clk) begin
+    if (watch_clears && errors_clear === 1'b1) begin
+      if (first_clear_time == 0.0)
+        first_clear_time = $realtime;
+      last_clear_time = $realtime;
+    end
+  end
+
   always @(posedge clk) begin
     if (core_checks) begin
       if (layer_start !== 1'b0 && layer_start !== 1'b1)
@@ -471,6 +487,43 @@ module spe_control_tb;
       fail("core errors cleared", core_errors, 0);
     expect_read(ADDRESS_ERRORS, 16'hffff, 16'h0000, "errors after the clear");
     core_params = 1'b0;
+
+    // Two clears 3 to 14 ring cycles apart, with an error taken after the first has acted
+    $display("clears in a row");
+    for (k = 3; k <= 14; k = k + 1) begin
+      drive[0] = {1'b1, header(4'd0, 1'b0, 1'b1, ADDRESS_CONTROL)};
+      drive[1] = {1'b1, 16'h0002};
+      for (step = 2; step < k; step = step + 1)
+        drive[step] = {1'b0, 16'h0000};
+      drive[k] = {1'b1, header(4'd0, 1'b0, 1'b1, ADDRESS_CONTROL)};
+      drive[k + 1] = {1'b1, 16'h0002};
+      @(negedge ring_clk);
+      first_beat_time = $realtime + 1.5 * ring_period;
+      second_beat_time = first_beat_time + k * ring_period;
+      first_clear_time = 0.0;
+      last_clear_time = 0.0;
+      watch_clears = 1'b1;
+      fork
+        run_beats(k + 2);
+        begin
+          wait (first_clear_time > 0.0);
+          inject_errors(7'h10);
+          if ($realtime >= second_beat_time)
+            fail("error taken after the second clear's data beat", k, 0);
+        end
+      join
+      #(12 * ring_period);
+      watch_clears = 1'b0;
+      if (core_errors != 7'd0)
+        fail("error taken between two clears left set", k, 0);
+      if (first_clear_time - first_beat_time > 10.0 * ring_period)
+        fail("first clear acted late (ring cycles x 10)", (first_clear_time - first_beat_time) * 10.0 / ring_period, 100);
+      if (last_clear_time < second_beat_time || last_clear_time - second_beat_time > 10.0 * ring_period)
+        fail("second clear acted late or never (ring cycles x 10)", (last_clear_time - second_beat_time) * 10.0 / ring_period, 100);
+      $display("  data beats %0d ring cycles apart: clears act %0.1f and %0.1f ring cycles after their data beats", k,
+               (first_clear_time - first_beat_time) / ring_period, (last_clear_time - second_beat_time) / ring_period);
+      expect_read(ADDRESS_ERRORS, 16'hffff, 16'h0000, "errors after two clears");
+    end
 
     // Clear and start, each followed by a read after the one-cycle gap
     set_shape(32'h0C0D_0E0F);
