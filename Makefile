@@ -159,13 +159,15 @@ $(BUILD)/8_eco.odb: $(HASHES)/eco
 VIEWS := $(dir $(BUILD))views
 FINAL_INPUTS := $(HASHES)/eco flow/final.tcl $(COMMON_TCL)
 GDS_INPUTS := $(HASHES)/final flow/gds.sh flow/def_stream_ends.py flow/platform.tcl
-VIEWS_INPUTS := $(HASHES)/final flow/views.tcl constraints/olbia_spe_func.sdc $(COMMON_TCL)
+VIEWS_INPUTS := $(HASHES)/final flow/views.tcl constraints/olbia_spe_func.sdc constraints/olbia_spe_shift.sdc \
+  $(COMMON_TCL)
 
 .PHONY: final gds views
 
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
-views: $(VIEWS)/olbia_spe.lef $(VIEWS)/olbia_spe_slow.lib $(VIEWS)/olbia_spe_fast.lib
+views: $(VIEWS)/olbia_spe.lef $(VIEWS)/olbia_spe_slow.lib $(VIEWS)/olbia_spe_fast.lib $(VIEWS)/olbia_spe_shift.sdc \
+  $(VIEWS)/olbia_spe_shift_slow.lib $(VIEWS)/olbia_spe_shift_fast.lib
 
 $(HASHES)/final: $(FINAL_INPUTS) FORCE
 	$(record_inputs)
@@ -186,13 +188,20 @@ $(BUILD)/9_final.odb: $(HASHES)/final
 $(BUILD)/9_final.gds: $(HASHES)/gds
 	$(call run_stage,gds,bash flow/gds.sh)
 
-# One session for each corner. The abstract's session reads the slow SPEF for the SDC that it writes.
+# One session for each corner and mode. The functional session of a corner writes its SPEF, which
+# the shift session of that corner and the sessions that write the SDCs read.
 $(VIEWS)/olbia_spe_slow.lib: $(HASHES)/views
-	$(call run_stage,views_slow,VIEW=slow $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,views_slow,VIEW=slow VIEW_MODE=func $(OPENROAD) -no_init -exit flow/views.tcl)
 $(VIEWS)/olbia_spe_fast.lib: $(HASHES)/views
-	$(call run_stage,views_fast,VIEW=fast $(OPENROAD) -no_init -exit flow/views.tcl)
+	$(call run_stage,views_fast,VIEW=fast VIEW_MODE=func $(OPENROAD) -no_init -exit flow/views.tcl)
+$(VIEWS)/olbia_spe_shift_slow.lib: $(HASHES)/views $(VIEWS)/olbia_spe_slow.lib
+	$(call run_stage,views_shift_slow,VIEW=slow VIEW_MODE=shift $(OPENROAD) -no_init -exit flow/views.tcl)
+$(VIEWS)/olbia_spe_shift_fast.lib: $(HASHES)/views $(VIEWS)/olbia_spe_fast.lib
+	$(call run_stage,views_shift_fast,VIEW=fast VIEW_MODE=shift $(OPENROAD) -no_init -exit flow/views.tcl)
 $(VIEWS)/olbia_spe.lef: $(HASHES)/views $(VIEWS)/olbia_spe_slow.lib
 	$(call run_stage,views_abstract,VIEW=abstract $(OPENROAD) -no_init -exit flow/views.tcl)
+$(VIEWS)/olbia_spe_shift.sdc: $(HASHES)/views $(VIEWS)/olbia_spe_slow.lib
+	$(call run_stage,views_shift_sdc,VIEW=shift_sdc $(OPENROAD) -no_init -exit flow/views.tcl)
 
 # Sign-off: the signoff command on the final layout, then the project's own checks. Every step
 # runs, and the target fails if any of them failed.
