@@ -147,17 +147,16 @@ order::
 So the DMA sends, for each pixel group, the slices of every output group in turn, and the depthwise engine
 sends the pixel groups in order. The East stream carries ``2W`` beats per pass with out_tlast on the last.
 
-A layer is started by writing the start bit of the CONTROL register. It captures ``N``, ``K`` and ``P`` from
-the ring registers at that time. A layer that is running keeps the values that it captured, so ring writes
-during a layer take effect at the next start. When the last pass of a layer has drained, STATUS.busy falls and
-STATUS.done rises.
+A layer is started by writing the start bit of the CONTROL register. The write captures ``N``, ``K`` and ``P``
+from the ring registers at that time. A start held as pending keeps the ``N``, ``K`` and ``P`` of its write.
+When the last pass of a layer has drained, STATUS.busy falls and STATUS.done rises.
 
 Buffers and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block holds two weight tiles (buffers A and B, used alternately), one parameter block and four pixel
 groups (activation banks 0 to 3, used in turn). A stream is held (ready 0) only while the buffer that its next
-word goes to is not free.
+word goes to is not free. Each of the North and West ports can take up to two words ahead of a full buffer.
 
 * A weight buffer is free again once the pass has read its last word, so the next tile can be written while
   the lanes finish. The DMA can write one buffer while the block reads the other.
@@ -168,10 +167,9 @@ word goes to is not free.
   full at the block's dma_tlast (STATUS.params_complete rises), and empty again when the last pass of the layer
   that used it has drained. The first pass of a layer waits until the block is complete.
 
-A layer's parameter block must come ahead of its first weight word on the DMA stream. The block cannot take a
-parameter block while the previous layer runs, so a weight word sent before it would wait behind the held
-parameter word only if that weight belongs to the next layer, which then cannot start: do not send one.
-Within a layer the order of start, the parameter block, the weight tiles and the pixel groups is free.
+A layer's parameter block must come ahead of its first weight word on the DMA stream. Send every weight tile of
+a layer ahead of the next layer's parameter block. Within a layer the order of start, the parameter block, the
+weight tiles and the pixel groups is free.
 
 Throughput
 ~~~~~~~~~~
@@ -184,30 +182,40 @@ pass of its sustained workload as ``FIGURE tile_cycles N``.
 Where requests meet
 -------------------
 
-==============================================  ============================================================
-Case                                            Outcome
-==============================================  ============================================================
-Two lanes update one output channel in one      Both products are added in the same cycle (one three-input
-cycle                                           add). Neither waits.
-Two lanes update one output channel in          Both are added. The second sees the first's sum and neither
-consecutive cycles                              waits.
-A third or fourth lane needs the same bank      At most two lanes a bank are served a cycle, with rotating
-in one cycle                                    priority. The others wait in their FIFOs. Results are
-                                                unchanged.
-DMA writes one weight buffer while the block    Independent. The DMA never writes the buffer being read.
-reads the other
-West writes one activation bank while the       Independent. The West port never writes a bank that is full
-block reads another                             or in use.
-Ring write during a layer                       The register changes at once. The running layer keeps its
-                                                captured N, K and P.
-Parameter words during a layer                  Taken only if the parameter buffer is empty (its block not
-                                                yet sent). Otherwise dma_tready stays 0 until the layer's
-                                                last pass has drained.
-Start while a layer runs                        Held as STATUS.start_pending and taken when the layer ends.
-Start while a start is pending                  Ignored, and ERRORS.start_overrun is set.
-Start while the core is in reset                Held in the ring domain as STATUS.start_pending, and taken
-                                                once the core has left reset and cleared its file.
-==============================================  ============================================================
++------------------------------------------------+----------------------------------------------------------------+
+| Case                                           | Outcome                                                        |
++================================================+================================================================+
+| Two lanes update one output channel in one     | Both products are added in the same cycle (one three-input     |
+| cycle                                          | add). Neither waits.                                           |
++------------------------------------------------+----------------------------------------------------------------+
+| Two lanes update one output channel in         | Both are added. The second sees the first's sum and neither    |
+| consecutive cycles                             | waits.                                                         |
++------------------------------------------------+----------------------------------------------------------------+
+| A third or fourth lane needs the same bank in  | At most two lanes a bank are served a cycle, with rotating     |
+| one cycle                                      | priority. The others wait in their FIFOs. Results are          |
+|                                                | unchanged.                                                     |
++------------------------------------------------+----------------------------------------------------------------+
+| DMA writes one weight buffer while the block   | Independent. The DMA never writes the buffer being read.       |
+| reads the other                                |                                                                |
++------------------------------------------------+----------------------------------------------------------------+
+| West writes one activation bank while the      | Independent. The West port never writes a bank that is full or |
+| block reads another                            | in use.                                                        |
++------------------------------------------------+----------------------------------------------------------------+
+| Ring write during a layer                      | The register changes at once. The running layer keeps its      |
+|                                                | captured N, K and P.                                           |
++------------------------------------------------+----------------------------------------------------------------+
+| Parameter words during a layer                 | Written to the parameter buffer only if it is empty (its block |
+|                                                | not yet sent). Otherwise up to two words are taken, and the    |
+|                                                | rest wait until the layer's last pass has drained.             |
++------------------------------------------------+----------------------------------------------------------------+
+| Start while a layer runs                       | Held as STATUS.start_pending and taken when the layer ends.    |
++------------------------------------------------+----------------------------------------------------------------+
+| Start while STATUS.start_pending is 1,         | Ignored, and ERRORS.start_overrun is set.                      |
+| including the ring_clk cycles after the take   |                                                                |
++------------------------------------------------+----------------------------------------------------------------+
+| Start while the core is in reset               | Held in the ring domain as STATUS.start_pending, and taken     |
+|                                                | once the core has left reset and cleared its file.             |
++------------------------------------------------+----------------------------------------------------------------+
 
 Register ring
 -------------
@@ -228,19 +236,20 @@ Bits       Field   Meaning
 15:12      hop     Nodes still to pass before the target
 =========  ======  ===============================================================
 
-Every beat is forwarded to ring_out one ring_clk cycle after it arrives. A frame with ``served = 0`` and
-``hop > 0`` is forwarded with ``hop`` one less. A frame with ``served = 0`` and ``hop = 0`` is served by this
-node: the header is forwarded with ``served = 1``, a write updates the register from the data beat and
-forwards the data beat unchanged, and a read replaces the data beat with the register's value. A frame with
-``served = 1`` is forwarded unchanged. The host sends frames in at the first node and reads them at the last.
+A beat sampled at a rising edge of ring_clk is driven on ring_out from the next rising edge. A frame with
+``served = 0`` and ``hop > 0`` is forwarded with ``hop`` one less. A frame with ``served = 0`` and ``hop = 0``
+is served by this node: the header is forwarded with ``served = 1``, a write updates the register from the data
+beat and forwards the data beat unchanged, and a read replaces the data beat with the register's value. A frame
+with ``served = 1`` is forwarded unchanged. The host sends frames in at the first node and reads them at the
+last.
 
 A frame is decoded only when its header follows a cycle in which the node saw ring_in_valid low. A run of more
-than two valid beats is forwarded unchanged after its second beat, and sets ERRORS.ring_frame. While the ring
-domain is in reset, ring_out_valid is 0 and incoming beats are dropped. After ring_rst_n rises, the node ignores
-ring_in_valid until it has seen it low, so only whole frames are taken. Counting the first rising edge of
-ring_clk after ring_rst_n rises as edge 1, a frame whose header arrives at edge 4 or later is served, and one
-whose header arrives at edge 2 or earlier is dropped whole. A header at edge 3 is served when the release met
-setup at edge 1, and is otherwise dropped whole.
+than two valid beats is forwarded unchanged after its second beat, and sets ERRORS.ring_frame. The first two
+beats of such a run are decoded as a frame. While the ring domain is in reset, ring_out_valid is 0 and incoming
+beats are dropped. After ring_rst_n rises, the node ignores ring_in_valid until it has seen it low, so only
+whole frames are taken. Counting the first rising edge of ring_clk after ring_rst_n rises as edge 1, a frame
+whose header arrives at edge 4 or later is served, and one whose header arrives at edge 2 or earlier is dropped
+whole. A header at edge 3 is served when the release met setup at edge 1, and is otherwise dropped whole.
 
 Registers
 ~~~~~~~~~
@@ -258,14 +267,14 @@ Address  Name          Type  Reset       Description
 0x07     PASSES        RO    0           Passes drained since the core's reset, modulo 2^16
 =======  ============  ====  ==========  ==========================================================
 
-A write of CONTROL with both bits set also sets ERRORS.start_overrun if a start was already pending.
-STATUS.start_pending stays 1 for three ring_clk cycles after the core has taken the start, so that a read
-that sees it fall also sees STATUS.busy of the new layer. After a clear, ERRORS bits 0 to 6 read 0 until the
-clear has reached the core and come back. The status bits cross one by one, so a single read can mix bits
-from adjacent clk cycles (busy falling and done rising, for example).
+A write of CONTROL with both bits set also sets ERRORS.start_overrun if a start was already pending. A clear
+acts in the core within ten ring_clk cycles of its data beat, and clears every core error taken before it acts.
+ERRORS bits 0 to 6 read 0 from the clear's write until it has acted and the core's bits have come back. The status bits cross one
+by one, so a single read can mix bits from adjacent clk cycles (busy falling and done rising, for example).
 
-PASSES counts up by one for each drained pass and shows it within 12 ring_clk cycles. It never counts down
-and never runs ahead of the East port by more than the pass whose last beat is in flight.
+PASSES counts up by one for each drained pass and shows it within 12 ring_clk cycles. Outside resets it never
+counts down, and it never runs ahead of the East port by more than the pass whose last beat is in flight. After
+ring_rst_n, PASSES reads 0 until the core's count has crossed again, within 12 ring_clk cycles of the release.
 
 Unused bits read 0 and writes to them are ignored. Other addresses read 0 and ignore writes. The ring domain
 holds IN_CHANNELS, OUT_CHANNELS, PIXEL_GROUPS and the start request, so ring_rst_n resets them and rst_n does
@@ -275,7 +284,9 @@ not.
 Bit   STATUS field     Meaning
 ====  ===============  ===============================================================
 0     busy             A layer is running
-1     start_pending    A start has been written and not yet taken by the core
+1     start_pending    A start has been written and not yet taken by the core. After the take
+                       it falls at the sixth or seventh rising edge of ring_clk, so that a read
+                       that sees it fall also sees STATUS.busy or done of the new layer
 2     params_complete  The parameter buffer holds a complete block
 3     done             A layer has finished since the last start was taken
 4     ready            The core is out of reset and its file is cleared
@@ -290,24 +301,27 @@ Bit   ERRORS field      Set when
 3     column_count      A group's columns pass ``N``. The pairs of columns ``N`` and later are dropped.
 4     shift             A parameter word with ``S`` outside 1 to 39 is taken. Its results are ``zp``.
 5     pixel_length      A pixel group that a pass uses does not hold exactly ``N`` words.
-6     param_length      The parameter block that a layer uses does not hold exactly ``K`` words.
+6     param_length      The parameter block that a layer uses does not have exactly ``K`` words up to its
+                        dma_tlast, words past 256 included.
 7     start_overrun     Start was written while a start was pending.
 8     ring_frame        A run of ring beats was longer than two.
 ====  ================  ===============================================================
 
 The data outcome of each error is as follows.
 
-* A slice that ends inside a column leaves that column open, and it continues into the next slice. The column
-  count moves only on pairs with ``last = 1``.
+* A slice that ends inside a column leaves that column open, and it continues into the next slice. The slice
+  that completes a group also ends any column left open past ``N``. The column count moves only on pairs with
+  ``last = 1``. A dropped pair with ``last = 1`` still ends its column.
 * Every pair of a column at ``N`` or later is dropped and sets column_count, but not channel.
 * In a tile longer than 512 words the slice is taken to end at word 512 for the column_split check, and the
   dropped words count toward nothing.
-* shift is set by every parameter word taken with an illegal ``S``, including words past ``K``. Words of a
-  parameter block past 256 are dropped.
+* shift is set by every parameter word with an illegal ``S``, including words past ``K``. A parameter word is
+  checked when it enters the parameter buffer. Words of a parameter block past 256 are dropped.
 * Results that depend on data that never arrived (channels past a short parameter block, or a nonzero pair on
   a missing channel of a short pixel group) are undefined. Their out_tuser and out_tlast are still exact.
-* A tile or pixel group with too few columns or words makes the layer wait for the data that is missing. This
-  is not an error that the block can see.
+* A group whose slices have too few columns makes the layer wait for the next slice. This is not an error that
+  the block can see.
+* A pixel group is complete at act_tlast, whatever its length. Words of a pixel group past 256 are dropped.
 
 Bits 0 to 6 are kept in the core and cleared by rst_n. Bits 7 and 8 are kept in the ring domain and cleared by
 ring_rst_n. CONTROL bit 1 clears all of them. ERRORS reflects a core error in the ring domain within a few
@@ -328,18 +342,18 @@ domain, where it clears only that domain's side of the crossings. The minimum le
 =====================  ===================================================================================
 Reset                  Effect
 =====================  ===================================================================================
-rst_n alone            The running layer is abandoned. Weight tiles, the parameter block and pixel groups
-                       held in the block are discarded, and errors 0 to 6 and PASSES are cleared. After
-                       release the core clears its accumulator file (C cycles). dma_tready, act_tready and
-                       out_tvalid are 0 from at most three clk cycles after rst_n falls until the clear
-                       has ended. The ring stays live, and a start written meanwhile is held. Packets that
-                       were open when rst_n fell are abandoned: the DMA and the depthwise engine must drop
-                       them, and the first word accepted after reset starts a new tile, parameter block or
-                       pixel group.
-ring_rst_n alone       The ring node, the registers (IN_CHANNELS, OUT_CHANNELS, PIXEL_GROUPS, the pending
-                       start, errors 7 and 8) and the ring side of the crossings are reset. ring_out_valid is
-                       0 and incoming beats are dropped. A running layer continues with its captured
-                       configuration.
+rst_n alone            The running layer is abandoned. STATUS.busy and done are 0. Weight tiles, the
+                       parameter block and pixel groups held in the block are discarded, and errors 0 to 6
+                       and PASSES are cleared. After release the core clears its accumulator file (C
+                       cycles). dma_tready, act_tready and out_tvalid are 0 from at most three clk cycles
+                       after rst_n falls until the clear has ended. The ring stays live, and a start
+                       written meanwhile is held. Packets that were open when rst_n fell are abandoned:
+                       the DMA and the depthwise engine must drop them, and the first word accepted after
+                       reset starts a new tile, parameter block or pixel group.
+ring_rst_n alone       The ring node, the registers (IN_CHANNELS, OUT_CHANNELS, PIXEL_GROUPS, errors 7
+                       and 8) and the ring side of the crossings are reset, which drops the pending start
+                       and a clear not yet taken by the core. ring_out_valid is 0 and incoming beats are
+                       dropped. A running layer continues with its captured configuration.
 both                   Everything above.
 =====================  ===================================================================================
 

@@ -8,7 +8,7 @@ flat block of about 50,000 placed cells (planned) with nine SRAM macros, at 1,06
 0.63 V, 100 C.
 
 What the block shows at its ports and registers (data formats, stream rules, ring frames, register map, error
-bits and reset behaviour) is in the interface specification, ``doc/interface.rst``. This document describes how
+bits and reset behaviour) is in the interface specification. This document describes how
 the block is built and why its sizes and margins are what they are.
 
 Operation
@@ -205,7 +205,8 @@ The second loss comes from the two trees, which are built apart because the cloc
 ``func``, while ``shift`` drives both from one tester clock. After detailed routing the ECO extracts the
 layout in each mode, swaps drivers of slew misses to SLVT (a driver that is SLVT already goes to the next
 drive strength of its function), swaps the data cells of setup misses to SLVT, and plans a BUFx2 on every
-endpoint under 3 ps of hold at FF (the sign-off run reads the same extraction, and the constraints carry 8 ps of hold uncertainty). Both modes' plans are made on a database without the other's buffers and
+endpoint under 1 ps of hold at FF. The sign-off run reads the same extraction, and the constraints carry 8 ps
+of hold uncertainty, so the margin only covers rounding. Both modes' plans are made on a database without the other's buffers and
 often name the same pin, so a pin gets the larger of the two counts. The buffers and the resized drivers are
 made on the database that was never extracted, because extraction drops the router's patch wires: they are
 legalized with every other cell locked and a free site on each side of a new buffer, their nets are routed
@@ -228,10 +229,11 @@ taps                                    3,918            place-02
 
 The plan estimated about 38,000 synthesized cells and 6,200 flops. The four accumulator banks take about
 9,300 cells each and the lanes about 4,600 each. The delay-driven mapping roughly doubles the arithmetic
-against an area mapping, which the row loop and the multipliers need at this clock. CHANNELS_PER_BANK must stay
-within 8 to 10, because the drain grows by eight cycles a step and the 640-cycle figure fails above 10. The file
-scales linearly with it, and the count at 8 is already above the 50,000 placed cells planned, so the parameter
-stays at 8 and the design is off the planned cell count. Nothing is padded or cut to move it.
+against an area mapping, which the row loop and the multipliers need at this clock. CHANNELS_PER_BANK accepts
+6 to 12, and the 640-cycle figure is met at 8 (612 cycles in the sign-off bench) and at 10 (632 cycles,
+bench-03). The parameter stays at 8, the planned value. The
+file scales linearly with the parameter, and the count at 8 is already above the 50,000 placed cells planned,
+so the design is off the planned cell count. Nothing is padded or cut to move it.
 
 Floorplan
 ---------
@@ -320,8 +322,8 @@ requantization extremes with next-cycle updates on one channel, and random layer
 (window slot reuse, unpack order, the eight-cycle bound, FIFO and port checks) run in
 ``scripts/bench_assertions.py``, because signoff's bench is built without assertions. It runs every entry as
 listed, from an all-ones start and from random starts with seeds 1 to 8, then once with the eight-cycle bound cut
-to five, where it must see the bound's assertion fire. ``doc/design_review.rst``
-maps each review finding to its run.
+to five, where it must see the bound's assertion fire. The design review maps each
+review finding to its run.
 
 Sign-off is the ``signoff`` command on the final layout. Three short scripts of the project cover what it does
 not measure. ``scripts/scan_shift_sim.py`` traces the eight chains in the final netlist and shifts a random

@@ -129,6 +129,16 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - --
      - --
      - `bench-02.rst <bench-02.rst>`_
+   * - bench-03
+     - 34e7ff6
+     - RTL testbench at CHANNELS_PER_BANK = 10 (tile_cycles 632)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `bench-03.rst <bench-03.rst>`_
    * - route-04
      - b51053a to this record's commit
      - whole flow from a clean checkout to GDS; signoff fails on one slew pin and hold
