@@ -300,7 +300,8 @@ Bit   ERRORS field      Set when
 2     column_split      A slice ends in a word without a pair with ``last = 1``.
 3     column_count      A group's columns pass ``N``. The pairs of columns ``N`` and later are dropped.
 4     shift             A parameter word with ``S`` outside 1 to 39 is taken. Its results are ``zp``.
-5     pixel_length      A pixel group that a pass uses does not hold exactly ``N`` words.
+5     pixel_length      A pixel group that a pass uses does not have exactly ``N`` words up to its
+                        act_tlast, words past 256 included.
 6     param_length      The parameter block that a layer uses does not have exactly ``K`` words up to its
                         dma_tlast, words past 256 included.
 7     start_overrun     Start was written while a start was pending.
