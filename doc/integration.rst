@@ -10,23 +10,29 @@ Views
 
 ``make gds views`` builds every view from a clean checkout:
 
-==============================  ==============================================================================
-File                            Contents
-==============================  ==============================================================================
-build/flow/9_final.gds          Layout, with the kit's cells as instances and the SRAMs as empty cells
-build/flow/9_final.v            Netlist, without fill, decap and tap cells
-build/views/olbia_spe.lef       Abstract: pins, obstructions and the supply straps
-build/views/olbia_spe_slow.lib  Timing model at SS, 0.63 V, 100 C
-build/views/olbia_spe_fast.lib  Timing model at FF
-build/views/olbia_spe_slow.spef Parasitics of the routed block, written in the slow session
-build/views/olbia_spe_fast.spef The same in the fast session (the kit has one RC set, so they are equal)
-build/views/olbia_spe.sdc       The functional constraints as read on the routed block
-==============================  ==============================================================================
+==========================================  =====================================================================
+File                                        Contents
+==========================================  =====================================================================
+build/flow/9_final.gds                      Layout, with the kit's cells as instances and the SRAMs as empty
+                                            cells
+build/flow/9_final.v                        Netlist, without fill, decap and tap cells
+build/views/olbia_spe.lef                   Abstract: pins, obstructions and the supply straps
+build/views/olbia_spe_slow.lib              Timing model in ``func`` at SS, 0.63 V, 100 C
+build/views/olbia_spe_fast.lib              Timing model in ``func`` at FF
+build/views/olbia_spe_shift_slow.lib        Timing model in ``shift`` at SS
+build/views/olbia_spe_shift_fast.lib        Timing model in ``shift`` at FF
+build/views/olbia_spe_shift_*_clocks.txt    Slack of the paths between clk and ring_clk in ``shift``, by corner
+build/views/olbia_spe_slow.spef             Parasitics of the routed block, written in the slow session
+build/views/olbia_spe_fast.spef             The same in the fast session (the kit has one RC set, so they are
+                                            equal)
+build/views/olbia_spe.sdc                   The functional constraints as read on the routed block
+build/views/olbia_spe_shift.sdc             The scan shift constraints as read on the routed block
+==========================================  =====================================================================
 
-Each timing model is written in an OpenROAD session that has only its own corner loaded, and from the
-functional constraints without set_driving_cell, so that neither the other corner's delays nor the constraint's
-driver are folded into the arcs. The SRAMs have only a typical view, so every arc through an SRAM pin is an
-estimate.
+Each timing model is written in an OpenROAD session that has only its own corner and mode loaded, and from
+that mode's constraints without set_driving_cell, so that neither the other corner's delays nor the
+constraint's driver are folded into the arcs. The SRAMs have only a typical view, so every arc through an SRAM
+pin is an estimate.
 
 Outline, pins and layers
 ------------------------
@@ -59,3 +65,10 @@ Eight scan chains run from scan_in[i] to scan_out[i]: chains 0 to 6 on clk and c
 test_mode to 1 for scan, which bypasses the reset synchronizers, and shift with scan_en at 1 and both clocks
 from one 100 MHz source. Each chain inverts once a flop, so a chain of odd length inverts overall. Keep
 scan_en and test_mode at 0 in functional use.
+
+Time the scan ports with the shift models. The shift constraints treat clk and ring_clk as one tester clock
+with no skew between the two pins, and the block has register paths between the two trees that no model
+carries. Keep the ring_clk pin at most TBD_RING ps after the clk pin and the clk pin at most TBD_CLK ps after the
+ring_clk pin, at SS and at FF. These are the worst hold slacks of those paths in route-08 (TBD_WHERE), with the
+8 ps of hold uncertainty of the shift constraints already taken off. Setup between the trees has more than
+TBD_SETUP ns of slack, so it does not bind. TT was not reported.
