@@ -205,8 +205,9 @@ The second loss comes from the two trees, which are built apart because the cloc
 ``func``, while ``shift`` drives both from one tester clock. After detailed routing the ECO extracts the
 layout in each mode, swaps drivers of slew misses to SLVT (a driver that is SLVT already goes to the next
 drive strength of its function), swaps the data cells of setup misses to SLVT, and plans a BUFx2 on every
-endpoint under 3 ps of hold at FF. The sign-off run reads the same extraction, and the constraints carry 8 ps
-of hold uncertainty, so a few picoseconds cover rounding. Both modes' plans are made on a database without the other's buffers and
+endpoint under 1 ps of hold at FF. The sign-off run reads the same extraction, and the constraints carry 8 ps
+of hold uncertainty, so the margin only covers rounding. A larger margin cannot be bought this way, because
+the full reroute after a buffer moves the routed block's hold by a few picoseconds either way. Both modes' plans are made on a database without the other's buffers and
 often name the same pin, so a pin gets the larger of the two counts. The buffers and the resized drivers are
 made on the database that was never extracted, because extraction drops the router's patch wires: they are
 legalized with every other cell locked and a free site on each side of a new buffer, their nets are routed

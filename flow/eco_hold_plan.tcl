@@ -5,10 +5,11 @@
 # the order given, on the database that eco_apply.tcl wrote.
 
 # Buffer hold endpoints below the margin. The sign-off run reads the same extraction as this stage
-# (route-05: +7.3 ps at FF here and in sign-off, both modes) and the constraints already carry 8 ps
-# of hold uncertainty, so a few picoseconds cover rounding; every buffer here costs a full reroute.
+# (+7.3 ps at FF here and in sign-off in route-05, +3.1 ps in both in route-07) and the constraints
+# already carry 8 ps of hold uncertainty, so 1 ps covers rounding. Every buffer here costs a full
+# reroute of about 90 minutes.
 set hold_cell BUFx2_ASAP7_75t_L
-set hold_target 3.0
+set hold_target 1.0
 set setup_reserve 25.0
 set plan {}
 est::set_parasitics_src placement
