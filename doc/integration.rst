@@ -66,9 +66,10 @@ test_mode to 1 for scan, which bypasses the reset synchronizers, and shift with 
 from one 100 MHz source. Each chain inverts once a flop, so a chain of odd length inverts overall. Keep
 scan_en and test_mode at 0 in functional use.
 
-Time the scan ports with the shift models. The shift constraints treat clk and ring_clk as one tester clock
-with no skew between the two pins, and the block has register paths between the two trees that no model
-carries. Keep the ring_clk pin at most TBD_RING ps after the clk pin and the clk pin at most TBD_CLK ps after the
-ring_clk pin, at SS and at FF. These are the worst hold slacks of those paths in route-08 (TBD_WHERE), with the
-8 ps of hold uncertainty of the shift constraints already taken off. Setup between the trees has more than
-TBD_SETUP ns of slack, so it does not bind. TT was not reported.
+Time the scan ports with the shift models and the shift SDC. The shift constraints treat clk and ring_clk as
+one tester clock with no skew between the two pins, and the block has register paths between the two trees
+(the synchronizers and the start handshake's held shape) that no model carries. In scan, keep the ring_clk pin
+at most 64 ps after the clk pin and the clk pin at most 29 ps after the ring_clk pin. These are the worst hold
+slacks of those paths at FF in route-08, net of the shift constraints' 8 ps of hold uncertainty (114 and 90 ps
+at SS, ``olbia_spe_shift_*_clocks.txt``). Setup between the trees has more than 9.6 ns of slack and does not
+bind. TT was not reported.

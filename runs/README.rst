@@ -182,3 +182,16 @@ SRAMs' abstract, typical-only models, so those figures are estimates.
      - 0 router markers; DRC and LVS pass
      - 31,418
      - `route-07.rst <route-07.rst>`_
+   * - route-08
+     - 2a04b49, rebuilt by 45f7aa2
+     - clear crossing mended; whole flow from a clean checkout to GDS and views in both modes in one run
+       (2 h 28 min); ECO at a 1 ps hold target, no buffer; SIGNOFF PASS, 28 checks; every own check passes, clk
+       local skew 29.6 ps. A second ECO pass at 3 ps (one buffer, full reroute) gave +1.7 / +0.7 ps and was
+       not kept
+     - +4.1
+     - 0
+     - +1.2 (sign-off +1.2)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 31,418
+     - `route-08.rst <route-08.rst>`_
