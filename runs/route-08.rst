@@ -104,6 +104,9 @@ DRC (69 of 345 windows; 33,896 markers in 13 rules that stock blocks break too a
 routing, equivalence, RTL match (7,725 of 7,732 registers proved, 7 on random cycles), crossings, gate
 simulation (22 of 22), coverage (99.3% lines, 99.1% branches) and mutants (30 of 30, 19 of 20) pass.
 
+CI (``.ci/run`` with an empty HOME, in a fresh clone of commit 0004112) passed in about 40 minutes, and its
+placed database is byte-identical to this run's.
+
 Shift-mode views
 ----------------
 
