@@ -146,7 +146,7 @@ DFT
 
 The flow swaps every functional flop for a scan flop of the same drive, except the 42 synchronizer flops, and
 stitches eight chains by location after global placement: seven on clk, each a west-to-east strip of the core
-clock's flops (1,097 or 1,098), and one of 138 flops on ring_clk, so that no chain crosses clocks and none
+clock's flops (1,077 or 1,078), and one of 139 flops on ring_clk, so that no chain crosses clocks and none
 needs a lockup latch. Each chain runs north through the west half of its strip and back south through the east
 half, so both of its ends lie near the test pins on the south edge. ASAP7's SDFH flops have only QN, so a chain
 inverts once a flop, and a chain of odd length inverts overall. Clock gates are the kit's ICG cells, whose test

@@ -98,6 +98,8 @@ SLVT share                  2.44%                                   2.26% (1,963
 Utilization, final          50.79%                                  50.43%
 clk local skew (own check)  29.1 ps                                 29.6 ps (budget 30)
 clk insertion delay         251.0 to 309.6 ps                       255.9 to 334.0 ps
+Scan chains (own check)     1,077 (0 to 5), 1,078 (6); 138 on       1,077 (0 to 5), 1,078 (6); 139 on
+                            ring_clk (7)                            ring_clk (7), which now inverts
 ==========================  ======================================  ======================================
 
 DRC (69 of 345 windows; 33,896 markers in 13 rules that stock blocks break too are not judged), LVS (7 of 7),
